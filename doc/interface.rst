@@ -1,0 +1,308 @@
+Interface specification
+=======================
+
+The saturation and blooming repair unit (top module ``sbr``) takes ``LANES`` = 4
+pixels a cycle from the sensor readout front end and returns them repaired to the
+depth engine. This page is what a user sees at the ports and registers. It is
+exact enough to verify from, and the reference model (``model/sbr_model.py``)
+follows it bit for bit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``pix_clk``
+     - in
+     - 110 MHz pixel clock. All ``pix_in_*`` and ``rep_out_*`` ports are sampled
+       or launched on its rising edge.
+   * - ``cfg_clk``
+     - in
+     - 55 MHz configuration clock, divided by two from the source of
+       ``pix_clk``. Its rising edges coincide with every second rising edge of
+       ``pix_clk``. All ``s_axi_*`` ports belong to it.
+   * - ``pix_rst_n``
+     - in
+     - Reset of the pixel domain, active low, asynchronous assertion.
+   * - ``cfg_rst_n``
+     - in
+     - Reset of the configuration domain, active low, asynchronous assertion.
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - Held at 0 in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Scan chains, seven on ``pix_clk`` and one on ``cfg_clk``. The RTL ties
+       ``scan_out`` low; the chains are stitched in the layout.
+
+Each reset enters a two-flop synchronizer. The reset acts on a domain as long as
+its pin is low, and for two more rising edges of its own clock after the pin goes
+high. The first rising edge at which the pin is sampled high is called release
+edge 1.
+
+* ``pix_in_*`` ignores every beat up to and including release edge 2 of
+  ``pix_rst_n``. The beat on release edge 3 is the first that is accepted.
+* The AXI4-Lite ready signals (``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_arready``) are low while ``cfg_rst_n`` acts. The first handshake can
+  complete on release edge 3 of ``cfg_rst_n`` (counted on ``cfg_clk``).
+
+A ``pix_rst_n`` pulse alone clears the pixel path, the row buffer sequencer,
+the pixel-side copies of the settings (back to their defaults), a pending
+``COMMIT``, the sticky status, the counters and the snapshots. ``rep_out_valid``
+is low while it acts, and beats in flight are lost. Registers on ``cfg_clk`` keep
+their values. AXI accesses to the pixel-domain registers (``CONTROL``,
+``STATUS``, ``CLIP_COUNT``, ``MOTION_COUNT``, ``FRAME_COUNT``) complete with
+SLVERR while ``pix_rst_n`` acts, and a write among them has no effect.
+
+A ``cfg_rst_n`` pulse alone returns the configuration registers to their
+defaults and cancels a pending ``COMMIT``. The pixel path keeps the settings that
+it took at its last committed start of frame, and traffic continues.
+
+Pixel input
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``pix_in_valid``
+     - 1
+     - A beat is present.
+   * - ``pix_in_sof``
+     - 1
+     - Start of frame, qualified by valid. Implies start of row.
+   * - ``pix_in_sor``
+     - 1
+     - Start of row, qualified by valid.
+   * - ``pix_in_data``
+     - 384
+     - Four pixels. Pixel ``p`` occupies bits ``[96p+95:96p]``.
+
+Within a pixel, bits ``[11:0]``, ``[23:12]``, ``[35:24]`` and ``[47:36]`` are the
+long exposure's samples A0, A90, A180 and A270. Bits ``[59:48]`` to ``[95:84]``
+are the short exposure's samples in the same order. Pixel ``p`` of beat ``c`` of a
+row is column ``4c + p``. There is no backpressure, and any number of idle cycles
+may separate beats.
+
+A frame has ``FRAME_ROWS`` rows of 256 beats (1,024 columns). A row starts with
+a beat that has ``pix_in_sor`` (or ``pix_in_sof``) set, and the frame with a beat
+that has ``pix_in_sof`` set.
+
+Repaired output
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``rep_out_valid``
+     - 1
+     - A repaired beat is present.
+   * - ``rep_out_sof``
+     - 1
+     - First beat of a frame's first output row.
+   * - ``rep_out_sor``
+     - 1
+     - First beat of an output row (also set with ``rep_out_sof``).
+   * - ``rep_out_data``
+     - 272
+     - Four pixels. Pixel ``p`` occupies bits ``[68p+67:68p]``.
+
+Within a pixel, bits ``[15:0]``, ``[31:16]``, ``[47:32]`` and ``[63:48]`` are the
+repaired samples A0, A90, A180 and A270, unsigned, in units of the long
+exposure's LSB. Bits ``[65:64]`` are the repair code, bit 66 the bloom flag and
+bit 67 the motion flag.
+
+Output beats come in input order, one row behind the input: row ``r`` is
+emitted while row ``r+1`` arrives, and the frame's last row after it has been
+received. Rows are not merged or reordered, and ``rep_out_valid`` may have gaps.
+When the input delivers a beat every cycle, each output row also takes exactly
+256 consecutive cycles.
+
+Pixel function
+--------------
+
+For one pixel, let ``L[k]`` and ``S[k]`` be the long and short samples (``k`` = 0 to
+3 for A0, A90, A180, A270). The settings are those that the pixel's frame took at
+its start of frame (see ``COMMIT``).
+
+Clipping
+   ``LC[k] = L[k] >= CLIP_LEVEL`` and ``SC[k] = S[k] >= CLIP_LEVEL``. The pixel is
+   clipped when any ``LC[k]`` is set. ``n`` is the number of set ``LC[k]``.
+
+Scaled short exposure
+   ``SS[k] = min((S[k] * EXPOSURE_RATIO) >> 8, 65535)``. ``EXPOSURE_RATIO`` is
+   unsigned with eight fraction bits.
+
+Repair code and repaired long samples ``V[k]``
+   * ``n = 0``: code 0, ``V[k] = L[k]``.
+   * ``n = 1``, sample ``j`` clipped: code 1. The other three samples stay, and
+     ``V[j] = max(L[j+1] + L[j+3] - L[j+2], L[j])`` with indices modulo 4, which
+     follows from A0 + A180 = A90 + A270 (the clipped sample is worth at least
+     what was read).
+   * ``n >= 2`` and no ``SC[k]`` set: code 2, short-exposure fallback.
+   * ``n >= 2`` and some ``SC[k]`` set: code 3, saturated.
+
+Merge
+   For codes 0 and 1, ``M = min(max(V[0..3]), 4095)``, the weight is
+   ``w = WEIGHT[M >> 7]`` (0 to 255) and each output sample is
+   ``O[k] = V[k] + floor(w * (SS[k] - V[k]) / 256)``, with the difference signed
+   and the floor toward minus infinity. ``w`` is the short exposure's share in
+   256ths. For code 2, ``O[k] = SS[k]``. For code 3, ``O[k] = 65535``.
+
+Consistency (motion)
+   Sample ``k`` is usable when neither ``LC[k]`` nor ``SC[k]`` is set.
+   ``D = sum over usable k of |L[k] - SS[k]|`` (zero with no usable sample).
+   ``high = D > MOTION_HIGH`` and ``low = D > MOTION_LOW``. Along a row,
+   ``motion[x] = high[x] | (low[x] & motion[x-1])``, with ``motion[-1] = 0`` at
+   column 0 of every row.
+
+Bloom
+   A pixel is a blooming victim when it is not clipped and at least one of the
+   eight other pixels of its 3x3 window is clipped. A pixel outside the frame,
+   or in a row or column that was not received, counts as not clipped.
+
+Framing and errors
+------------------
+
+The unit knows a row's position from its own counters. The rules below define
+which beats are accepted, which rows are emitted and which sticky error is set.
+
+* A beat that arrives while no frame is open, and that has no start of frame, is
+  dropped. If no start of frame has been accepted since ``pix_rst_n``, it sets
+  ``NO_SOF``.
+* A start of frame always opens a new frame. If the previous frame was still
+  open (fewer than ``FRAME_ROWS`` complete rows), that frame ends early: its
+  last complete row is emitted as a last row, and ``FRAME_LENGTH`` is set. If its
+  current row was also incomplete, ``ROW_LENGTH`` is set as well.
+* A start of row (without start of frame) while the current row has fewer than
+  256 beats ends the frame as an error: the last complete row is emitted as a
+  last row, the incomplete row is discarded, ``ROW_LENGTH`` is set, and beats are
+  dropped until the next start of frame.
+* A beat without start of row after the 256th beat of a row is dropped and sets
+  ``ROW_LENGTH``. The row counts as complete.
+* A start of row after the ``FRAME_ROWS``-th complete row sets ``FRAME_LENGTH``,
+  and beats are dropped until the next start of frame.
+
+A row that is emitted as a last row has no row below it. When a frame ends on an
+incomplete row, the pixels of that row that were received still count as its
+row below, and the rest count as not received. The frame's rows are emitted with
+the settings of that frame.
+
+Registers (AXI4-Lite)
+---------------------
+
+The slave has a 12-bit byte address and 32-bit data. ``AWPROT`` and ``ARPROT``
+are absent. Write strobes are honoured per byte. The address and data of a write
+may arrive in either order, and the response follows once both have been taken.
+One transaction is served at a time. When a read and a write are both waiting on
+the same edge, the write is served first, so the read returns the written value.
+Accesses to an address not in the table, reads of write-only bits and writes to
+read-only registers complete with SLVERR and change nothing. Bits not listed read
+as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5342_5201
+     - Block identifier.
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - Bit 0 ``COMMIT``: writing 1 requests that the next start of frame take
+       all settings; reads 1 until a start of frame has taken them. Writing 0
+       has no effect. Pixel domain.
+   * - 0x008
+     - ``STATUS``
+     - W1C
+     - 0
+     - Sticky errors: bit 0 ``NO_SOF``, bit 1 ``ROW_LENGTH``, bit 2
+       ``FRAME_LENGTH``. Writing 1 clears a bit; an event in the same cycle wins.
+       Pixel domain.
+   * - 0x010
+     - ``CLIP_LEVEL``
+     - RW
+     - 4095
+     - Bits ``[11:0]``. A sample at or above it is clipped.
+   * - 0x014
+     - ``EXPOSURE_RATIO``
+     - RW
+     - 0x1000
+     - Bits ``[15:0]``, long over short exposure time, eight fraction bits.
+   * - 0x018
+     - ``MOTION_LOW``
+     - RW
+     - 256
+     - Bits ``[17:0]``.
+   * - 0x01C
+     - ``MOTION_HIGH``
+     - RW
+     - 1024
+     - Bits ``[17:0]``.
+   * - 0x020
+     - ``FRAME_ROWS``
+     - RW
+     - 1024
+     - Bits ``[10:0]``, 1 to 1024. A write of another value completes with
+       SLVERR and changes nothing.
+   * - 0x030
+     - ``CLIP_COUNT``
+     - RO
+     - 0
+     - Pixels with repair code above 0 in the last finished frame, bits
+       ``[19:0]``. Pixel domain.
+   * - 0x034
+     - ``MOTION_COUNT``
+     - RO
+     - 0
+     - Pixels with the motion flag in the last finished frame, bits ``[19:0]``.
+       Pixel domain.
+   * - 0x038
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - Frames finished since ``pix_rst_n``, bits ``[15:0]``, wrapping. Pixel
+       domain.
+   * - 0x080 + 4i
+     - ``WEIGHT[i]``
+     - RW
+     - 8i
+     - Bits ``[7:0]``, merge weight for signal level ``i`` (0 to 31).
+
+Settings
+   ``CLIP_LEVEL``, ``EXPOSURE_RATIO``, ``MOTION_LOW``, ``MOTION_HIGH``,
+   ``FRAME_ROWS`` and ``WEIGHT`` are held on ``cfg_clk`` and act only through
+   ``COMMIT``. The first start of frame accepted after the commit takes all of
+   them, and the whole frame uses them, however late its last row is emitted. A
+   start of frame accepted on a ``pix_clk`` edge after the one on which
+   ``s_axi_bvalid`` of the commit write rises takes the commit; one accepted
+   before the commit write's data handshake does not. A register written after
+   the commit write's response is not part of that commit.
+
+Counters and snapshots
+   A frame finishes when its last emitted beat leaves ``rep_out``. On that beat
+   ``CLIP_COUNT`` and ``MOTION_COUNT`` take the frame's counts, and
+   ``FRAME_COUNT`` counts up. A frame that emits no beat does not finish. The
+   three registers change together, so software reads them after
+   ``FRAME_COUNT`` has moved.
+
+Reading the ports
+   ``s_axi_bresp`` and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR). ``s_axi_bvalid``
+   and ``s_axi_rvalid`` stay high until their ready.
