@@ -1,0 +1,41 @@
+# Synthesis of sbr with gatesyn, flat, at the slow corner
+# Arguments: output folder, thread count
+set out [lindex $argv 0]
+set threads [lindex $argv 1]
+file mkdir $out
+
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+
+# Libraries: the cells' slow corner first, since it sets the units; the SRAM has a typical view only
+read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $pdk/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $pdk/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+set_dont_use {
+  sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dfbbn* sky130_fd_sc_hd__dfbbp* sky130_fd_sc_hd__edfxtp* sky130_fd_sc_hd__edfxbp*
+}
+set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI}
+set_thread_count $threads
+
+# Register names follow the RTL one to one, so the netlist checks and equivalence pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {pix_rst_n cfg_rst_n}
+
+set sources [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
+read_rtl -top sbr {*}$sources
+link_design sbr
+
+# The SDC sources the sign-off helper for port budgets
+read_sdc -read_dir /opt/signoff constraints/sbr_func.sdc
+
+synthesize -stages $out/stages
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+write_netlist $out/sbr.v
