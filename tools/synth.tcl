@@ -1,7 +1,8 @@
 # Synthesis of sbr with gatesyn, flat, at the slow corner
-# Arguments: output folder, thread count
+# Arguments: output folder, thread count, RTL files in order
 set out [lindex $argv 0]
 set threads [lindex $argv 1]
+set sources [lrange $argv 2 end]
 file mkdir $out
 
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
@@ -28,7 +29,6 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {pix_rst_n cfg_rst_n}
 
-set sources [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
 read_rtl -top sbr {*}$sources
 link_design sbr
 
