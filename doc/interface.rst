@@ -205,8 +205,10 @@ are absent. Write strobes are honoured per byte. The address and data of a write
 may arrive in either order, and the response follows once both have been taken.
 One transaction is served at a time. When a read and a write are both waiting on
 the same edge, the write is served first, so the read returns the written value.
-Accesses to an address not in the table, reads of write-only bits and writes to
-read-only registers complete with SLVERR and change nothing. Bits not listed read
+Accesses to an address not in the table (including addresses that are not a
+multiple of 4) and writes to read-only registers complete with SLVERR and change
+nothing. ``FRAME_ROWS`` is judged on bits ``[10:0]`` after the byte strobes have
+been applied. Bits not listed read
 as 0.
 
 .. list-table::
@@ -267,12 +269,12 @@ as 0.
      - RO
      - 0
      - Pixels with repair code above 0 in the last finished frame, bits
-       ``[19:0]``. Pixel domain.
+       ``[20:0]``. Pixel domain.
    * - 0x034
      - ``MOTION_COUNT``
      - RO
      - 0
-     - Pixels with the motion flag in the last finished frame, bits ``[19:0]``.
+     - Pixels with the motion flag in the last finished frame, bits ``[20:0]``.
        Pixel domain.
    * - 0x038
      - ``FRAME_COUNT``
@@ -293,8 +295,9 @@ Settings
    them, and the whole frame uses them, however late its last row is emitted. A
    start of frame accepted on a ``pix_clk`` edge after the one on which
    ``s_axi_bvalid`` of the commit write rises takes the commit; one accepted
-   before the commit write's data handshake does not. A register written after
-   the commit write's response is not part of that commit.
+   before the commit write's data handshake does not. The start of frame takes
+   the values that the registers hold on its edge, so software writes all
+   settings before ``COMMIT`` and none while ``COMMIT`` reads 1.
 
 Counters and snapshots
    A frame finishes when its last emitted beat leaves ``rep_out``. On that beat
