@@ -1,0 +1,15 @@
+# Settings and steps of the place-and-route tool that the layout flow's scripts leave out
+
+# Effort: high adds setup repair and places again around new logic
+proc ::pnr_hook::after_load {} {
+  set_effort high
+}
+
+# Clock tree skew bound, inside the 0.6 ns limit within pix_clk; without it the tree spends skew on timing
+set ::pnr_options(clock_tree_synthesis) {-max_skew 0.45}
+
+# Repair on extracted parasitics after detailed routing, with its own routing and antenna passes
+proc ::pnr_hook::after_route {} {
+  repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
