@@ -1,0 +1,131 @@
+# Clock trees, the cfg_clk root delay and timing repair
+
+source [file dirname [info script]]/setup.tcl
+load_stage place
+read_constraints
+set_wire_values
+hook after_load
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Trees
+# Both clocks enter on the west edge. Buffering the root and the trunk with the strongest clock buffer keeps the slew
+# low over the 4 mm run to the far end of the pix_clk tree.
+pad_cells
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -apply_ndr none {*}[extra_options clock_tree_synthesis]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# Mean arrivals
+# The port budgets and the cfg_clk root delay both count from the mean clock arrival at the registers. The delay cells
+# below change cfg_clk only, so the pix_clk means are taken once.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set corners {slow fast}
+set pixel_means [lmap corner $corners { mean_clock_arrival pix_clk $corner }]
+proc arrival_gaps {} {
+  lmap corner $::corners pixel $::pixel_means { expr {$pixel - [mean_clock_arrival cfg_clk $corner]} }
+}
+proc worst_gap {gaps} {
+  tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+set gaps [arrival_gaps]
+puts [format "cts: pix_clk minus cfg_clk mean arrival before the root delay %.3f ns slow, %.3f ns fast" {*}$gaps]
+
+# cfg_clk root delay
+# The pix_clk tree spans the die and the cfg_clk tree only the configuration registers, so cfg_clk arrives about
+# 2.8 ns early at ss. Delay cells between its port and its tree bring its mean arrival to that of pix_clk at both
+# corners; otherwise every configuration path into the lanes would need hold repair.
+proc remove_delay_cell {name} {
+  set inst [$::block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set cfg_port [$block findBTerm cfg_clk]
+set cfg_box [$cfg_port getBBox]
+set cfg_location [list [expr {[$cfg_box xMax] / double($dbu) + 10}] [expr {[$cfg_box yMin] / double($dbu)}]]
+proc insert_delay_cell {cell} {
+  set name [get_full_name [insert_buffer -net [[$::cfg_port getNet] getName] -buffer_cell $cell \
+    -location $::cfg_location -buffer_name cfg_clk_root_delay -net_name cfg_clk_root_delay]]
+  estimate_parasitics -placement
+  return $name
+}
+
+# A pair of each delay cell is tried to learn what one cell in a chain gains at each corner. The long delay cell gains
+# more at the slow corner, relative to the fast one, than the tree does, and a small buffer less, so the count of each
+# is chosen to bring both corners closest together, and the chain is then measured as built.
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
+set steps {}
+foreach cell $delay_cells {
+  set pair [list [insert_delay_cell $cell] [insert_delay_cell $cell]]
+  lappend steps [lmap before $gaps after [arrival_gaps] { expr {($before - $after) / 2} }]
+  foreach name $pair {
+    remove_delay_cell $name
+  }
+}
+estimate_parasitics -placement
+set best {}
+for {set long 0} {$long <= 15} {incr long} {
+  for {set short 0} {$short <= 15} {incr short} {
+    set predicted [lmap gap $gaps long_step [lindex $steps 0] short_step [lindex $steps 1] {
+      expr {$gap - $long * $long_step - $short * $short_step}
+    }]
+    set cost [expr {[worst_gap $predicted] + 0.001 * ($long + $short)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $long $short]
+    }
+  }
+}
+lassign $best cost long short
+for {set index 0} {$index < $long} {incr index} {
+  insert_delay_cell [lindex $delay_cells 0]
+}
+for {set index 0} {$index < $short} {incr index} {
+  insert_delay_cell [lindex $delay_cells 1]
+}
+set gaps [arrival_gaps]
+puts [format "cts: %d delay cells and %d buffers on the cfg_clk root, pix_clk minus cfg_clk mean arrival %.3f ns slow,\
+ %.3f ns fast" $long $short {*}$gaps]
+foreach corner $corners pixel $pixel_means {
+  puts [format "cts: %s mean arrival pix_clk %.3f ns, cfg_clk %.3f ns" $corner $pixel [mean_clock_arrival cfg_clk $corner]]
+}
+if {[worst_gap $gaps] > 0.3} {
+  error "cfg_clk mean arrival stays [format %.3f [worst_gap $gaps]] ns from that of pix_clk"
+}
+pad_cells
+detailed_placement
+
+# Constraints again, now with the port budgets taken from the built tree
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Timing repair
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0.1 {*}[extra_options repair_timing]
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.1 {*}[extra_options repair_timing]
+set cells_hold [llength [$block getInsts]]
+puts "cts: setup repair added [expr {$cells_setup - $cells_before}] cells, hold repair [expr {$cells_hold - $cells_setup}]"
+pad_cells
+detailed_placement
+check_placement -verbose
+
+hook before_save
+save_stage cts
+report_stage cts

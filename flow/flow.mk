@@ -1,0 +1,106 @@
+# Layout of sbr, one make target a stage
+#
+# A stage runs again only when the content of one of its inputs changes. Each stage keeps a stamp of its inputs' hash,
+# which is rewritten only when the hash differs from the last run.
+
+SBR_ROOT ?= $(CURDIR)
+SBR_BUILD ?= $(SBR_ROOT)/build/sbr
+SBR_NETLIST ?= $(SBR_BUILD)/synth/sbr.v
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+LAYOUT_VIEWS := $(SBR_BUILD)/views/$(SRAM).lef $(SBR_BUILD)/views/$(SRAM).lib
+LAYOUT_COMMON := $(SBR_ROOT)/flow/setup.tcl $(SBR_ROOT)/constraints/sbr_func.sdc $(LAYOUT_VIEWS) $(wildcard $(PNR_HOOKS))
+
+export SBR_BUILD SBR_NETLIST PNR_HOOKS
+
+.PHONY: floorplan power_grid placement clock_tree global_route detail_route layout layout_image FORCE
+
+floorplan: $(SBR_BUILD)/floorplan/sbr.odb
+power_grid: $(SBR_BUILD)/power/sbr.odb
+placement: $(SBR_BUILD)/place/sbr.odb
+clock_tree: $(SBR_BUILD)/cts/sbr.odb
+global_route: $(SBR_BUILD)/global_route/sbr.odb
+detail_route: $(SBR_BUILD)/detail_route/sbr.odb
+layout: $(SBR_BUILD)/final/sbr.gds
+layout_image: $(SBR_BUILD)/final/sbr.png
+
+# Run-time SRAM views
+# The LEF gets an antenna gate area on each input pin. The Liberty's 0.04 ns slew limit on the address and mask pins,
+# which no driver meets, becomes the 0.5 ns that the view gives its other inputs, so repair still buffers those nets.
+# Both copies stay outside the repository.
+$(SBR_BUILD)/views/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef $(SBR_ROOT)/flow/flow.mk
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+$(SBR_BUILD)/views/$(SRAM).lib: $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib $(SBR_ROOT)/flow/flow.mk
+	@mkdir -p $(@D)
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+
+# Stamp of a stage's inputs
+define stamp_inputs
+	@$(SBR_ROOT)/scripts/stamp.sh $@ $(filter-out FORCE,$^)
+endef
+
+# One stage: script, log and run time
+define run_stage
+	@rm -f $(SBR_BUILD)/$(1)/sbr.odb
+	@echo "layout stage $(1)"
+	@start=$$(date +%s); \
+	cd $(SBR_ROOT) && $(PNR_RUN) flow/$(1).tcl > $(SBR_BUILD)/$(1)/log.txt 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(SBR_BUILD)/$(1)/runtime.txt; \
+	if [ $$status -ne 0 ] || [ ! -f $(SBR_BUILD)/$(1)/sbr.odb ]; then \
+	  tail -n 30 $(SBR_BUILD)/$(1)/log.txt; echo "layout stage $(1) failed"; rm -f $(SBR_BUILD)/$(1)/sbr.odb; exit 1; \
+	fi; \
+	cat $(SBR_BUILD)/$(1)/runtime.txt
+endef
+
+$(SBR_BUILD)/floorplan/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/floorplan.tcl $(SBR_NETLIST) \
+    $(wildcard $(SBR_ROOT)/flow/scan_replace.tcl) FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/floorplan/sbr.odb: $(SBR_BUILD)/floorplan/inputs.sha256
+	$(call run_stage,floorplan)
+
+$(SBR_BUILD)/power/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/power.tcl $(SBR_BUILD)/floorplan/sbr.odb FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/power/sbr.odb: $(SBR_BUILD)/power/inputs.sha256
+	$(call run_stage,power)
+
+$(SBR_BUILD)/place/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/place.tcl $(SBR_BUILD)/power/sbr.odb \
+    $(wildcard $(SBR_ROOT)/flow/scan_stitch.tcl) FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/place/sbr.odb: $(SBR_BUILD)/place/inputs.sha256
+	$(call run_stage,place)
+
+$(SBR_BUILD)/cts/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/cts.tcl $(SBR_BUILD)/place/sbr.odb FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/cts/sbr.odb: $(SBR_BUILD)/cts/inputs.sha256
+	$(call run_stage,cts)
+
+$(SBR_BUILD)/global_route/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/global_route.tcl $(SBR_BUILD)/cts/sbr.odb FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/global_route/sbr.odb: $(SBR_BUILD)/global_route/inputs.sha256
+	$(call run_stage,global_route)
+
+$(SBR_BUILD)/detail_route/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/detail_route.tcl \
+    $(SBR_BUILD)/global_route/sbr.odb FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/detail_route/sbr.odb: $(SBR_BUILD)/detail_route/inputs.sha256
+	$(call run_stage,detail_route)
+
+$(SBR_BUILD)/final/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/final.tcl $(SBR_BUILD)/detail_route/sbr.odb FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/final/sbr.odb: $(SBR_BUILD)/final/inputs.sha256
+	$(call run_stage,final)
+
+# GDS, merged by KLayout from the final DEF and the cells' and SRAM's own layouts
+$(SBR_BUILD)/final/gds.sha256: $(SBR_ROOT)/flow/gds.py $(SBR_BUILD)/final/sbr.odb FORCE
+	$(stamp_inputs)
+$(SBR_BUILD)/final/sbr.gds: $(SBR_BUILD)/final/gds.sha256
+	$(PYTHON_EXE) $(SBR_ROOT)/flow/gds.py $(SBR_BUILD)/final/sbr.def $@ $(SBR_BUILD)/views/$(SRAM).lef
+
+# Picture of the routed layout
+$(SBR_BUILD)/final/sbr.png: $(SBR_ROOT)/flow/image.tcl $(SBR_BUILD)/final/sbr.odb
+	cd $(SBR_ROOT) && QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(SBR_BUILD)/final/image.log 2>&1

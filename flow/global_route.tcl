@@ -1,0 +1,44 @@
+# Global routing, repair on routed wires and antenna repair
+
+source [file dirname [info script]]/setup.tcl
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_wire_values
+hook after_load
+
+# Layers
+# Signals stay on met1 to met4 under the met5 grid. Clock nets use met3 and met4, with about a third of met1's sheet
+# resistance. The output corridor has only met1 and met3 for the 275 output wires, so those two keep most of their
+# tracks: the corridor then holds about 23 tracks every 6.9 um, some 260 over its height.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.15
+
+pad_cells
+set folder $build/global_route
+file mkdir $folder
+global_route -congestion_iterations 100 -congestion_report_file $folder/congestion.rpt -verbose \
+  {*}[extra_options global_route]
+
+# Repair with routed parasitics
+estimate_parasitics -global_routing
+report_stage global_route_before_repair none
+global_route -start_incremental
+repair_design {*}[extra_options repair_design]
+repair_timing -setup -setup_margin 0.05 {*}[extra_options repair_timing]
+repair_timing -hold -hold_margin 0.05 {*}[extra_options repair_timing]
+detailed_placement
+global_route -end_incremental -congestion_report_file $folder/congestion_repaired.rpt
+
+# Antennas
+# The SRAM inputs carry antenna gate area in the run-time LEF, so they are protected here too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $folder/antenna.rpt
+check_placement -verbose
+
+hook before_save
+save_stage global_route
+report_stage global_route global_routing

@@ -1,0 +1,59 @@
+# Global and detailed placement, scan stitching and electrical repair
+
+source [file dirname [info script]]/setup.tcl
+load_stage power
+read_constraints
+set_wire_values
+hook after_load
+
+set block [ord::get_db_block]
+
+# First placement, for the scan chain order
+# The macros leave the cells a quarter of the free core at most, so a target density of one half spreads the lanes over
+# the centre strip, the channels and the end zones while keeping each lane's stages together.
+pad_cells
+set density 0.5
+global_placement -density $density {*}[extra_options global_placement]
+
+# Scan chains, stitched by location
+if {[file exists $flow_dir/scan_stitch.tcl]} {
+  source $flow_dir/scan_stitch.tcl
+}
+
+# Port buffers
+# Every switching port gets its own buffer beside its pin, so the port sees one known load and driver. They come after
+# the stitching, which expects scan_out on its tie cell, and are marked untouchable because timing repair would
+# otherwise remove them again.
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+buffer_ports -inputs -outputs -buffer_cell [$port_buffer getName]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $port_buffer} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers"
+
+# Timing-driven placement from there
+global_placement -skip_initial_place -timing_driven -routability_driven -density $density \
+  {*}[extra_options global_placement]
+
+# Electrical repair
+# Slew, capacitance and fanout, which also gives scan_en its buffer tree.
+estimate_parasitics -placement
+repair_design {*}[extra_options repair_design]
+
+# Legal placement
+pad_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+hook before_save
+save_stage place
+report_stage place

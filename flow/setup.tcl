@@ -1,0 +1,127 @@
+# Libraries, design and constraints shared by every layout stage
+
+set design sbr
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file dirname $flow_dir]
+set build $::env(SBR_BUILD)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set views $build/views
+
+# Physical views
+# The SRAM LEF is a run-time copy with antenna gate area on its inputs, so that antenna repair protects them.
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $views/$sram_master.lef
+
+# Timing views, slow corner for setup and both corners for hold
+# The SRAM Liberty is a run-time copy with a 0.5 ns limit in place of its 0.04 ns input slew limit, which no driver
+# meets. The SRAM has a typical view only, so the same view serves both corners.
+define_corners slow fast
+read_liberty -corner slow $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $views/$sram_master.lib
+read_liberty -corner fast $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $views/$sram_master.lib
+
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# Tool-specific settings
+# The hook file may define procs in ::pnr_hook, called by name at fixed points of each stage, and options for commands in
+# the array ::pnr_options.
+namespace eval ::pnr_hook {}
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+proc hook {point} {
+  if {[info commands ::pnr_hook::$point] ne ""} {
+    ::pnr_hook::$point
+  }
+}
+
+proc extra_options {command} {
+  if {[info exists ::pnr_options($command)]} {
+    return $::pnr_options($command)
+  }
+  return {}
+}
+
+# Design
+proc load_netlist {} {
+  read_verilog $::env(SBR_NETLIST)
+  link_design $::design
+}
+
+proc load_stage {stage} {
+  read_db $::build/$stage/$::design.odb
+}
+
+# Constraints
+# The flow times the functional mode with scan_en and scan_mode free, so that shift paths also get hold repair. The shift
+# mode differs only in its clock period and port budgets. Both ports are held constant in every mode, so their own
+# setup paths (into every scan mux and clock gate) are left out of repair here.
+proc read_constraints {} {
+  read_sdc $::root/constraints/sbr_func.sdc
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Wire values for estimates
+# Clock nets route on met3 across and met4 along, so clock estimates take each layer's values by direction (those of
+# the platform's layer table) rather than met3's for both. With met3's alone the pix_clk tree read about 0.3 ns later
+# at ss than extraction shows, which misplaced the cfg_clk root delay.
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -h_resistance 1.567e-04 -h_capacitance 2.14962e-04 -v_resistance 1.567e-04 -v_capacitance 1.48128e-04
+}
+
+# Placement padding
+# conb_1 and and2_0 next to some cells (o21ai_0, o21ai_1, clkbuf_1) break the rule npc.2, so they keep one site free on
+# each side. Padding is a setting of the session, so every stage that legalizes sets it again.
+proc pad_cells {} {
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+}
+
+# Checkpoint and reports
+proc save_stage {stage} {
+  set folder $::build/$stage
+  file mkdir $folder
+  write_db $folder/$::design.odb
+  write_def $folder/$::design.def
+  write_verilog $folder/$::design.v
+}
+
+proc report_stage {stage {parasitics placement}} {
+  set folder $::build/$stage
+  file mkdir $folder
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
+  set report $folder/timing.rpt
+  set channel [open $report w]
+  puts $channel "stage $stage, parasitics $parasitics"
+  close $channel
+  tee -file $report -append -quiet {report_design_area}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      tee -file $report -append -quiet \
+        "report_checks -path_delay $side -corner $corner -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3"
+    }
+  }
+  tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -file $report -append -quiet {report_tns -digits 3}
+  tee -file $report -append -quiet {report_wns -digits 3}
+  tee -file $report -append -quiet {report_worst_slack -max -digits 3}
+  tee -file $report -append -quiet {report_worst_slack -min -digits 3}
+  puts "stage $stage:"
+  report_tns -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
