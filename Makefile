@@ -1,0 +1,78 @@
+# Saturation and blooming repair unit: model, testbench, synthesis, layout, sign-off and hand-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD := build/sbr
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAMP := scripts/stamp.sh
+comma := ,
+
+.PHONY: all cases model-test bench synth signoff ci early check-floorplan check-flow FORCE
+
+all: layout
+
+# Reference model, test cases and testbench
+cases:
+	python3 model/make_cases.py tests/cases
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+bench:
+	signoff run signoff/sbr.toml --only design,bench --out build/signoff/bench
+
+# Synthesis, redone when the RTL, constraints or script change
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
+
+$(BUILD)/synth/sbr.v: $(BUILD)/synth/inputs.sha
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+
+synth: $(BUILD)/synth/sbr.v
+
+# Layout stages
+include flow/flow.mk
+
+# Scan shift simulation of the final netlist
+include tools/scan_sim.mk
+
+FORCE:
+
+# Equivalence with the RTL
+include tools/equiv.mk
+
+# Four-state check after reset
+include tools/xprop.mk
+
+# Revision B, by ECO on revision A's routed database
+-include eco/eco.mk
+
+# Checks of the placed and routed design against the floorplan and flow targets
+check-floorplan: $(BUILD)/place/sbr.odb
+	python3 scripts/check_floorplan.py $(BUILD)/place/sbr.def $(BUILD)/place/scan_chains.txt --revision a
+
+check-flow: $(BUILD)/final/sbr.odb
+	python3 scripts/check_flow.py $(BUILD)
+
+early: $(BUILD)/place/sbr.odb
+	signoff run signoff/sbr.toml --early $(BUILD)/place/sbr.def --out build/signoff/sbr.early
+
+# Continuous integration: model, bench, mutants, the flow at full size, its gates and equivalence
+ci:
+	$(MAKE) model-test
+	signoff run signoff/sbr.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) $(BUILD)/final/sbr.odb
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-flow
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
+	$(MAKE) xprop
+	@echo "ci: 8 passed, 0 failed"
+
+# Full sign-off of both revisions, with the project's own checks
+signoff: layout
+	signoff run signoff/sbr.toml --out build/signoff/sbr
+	$(MAKE) scan-sim xprop check-floorplan check-flow
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v

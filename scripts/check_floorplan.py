@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+"""Hold a placed or routed DEF of sbr to the floorplan and scan targets.
+
+Usage: check_floorplan.py DEF CHAINS --revision a|b [--pending signoff/pending]
+
+Each target is an item. A failing item listed in the pending file under
+'floorplan-ITEM' is reported as open; any other failure makes the exit code 1.
+"""
+import argparse
+import math
+import os
+import re
+import sys
+
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+SRAM_SIZE = (479.78, 397.5)
+NORTH_ROW = ["long0", "long1", "long2", "clip", "long3", "long4", "long5"]
+SOUTH_ROW = ["short0", "short1", "short2", "short3", "short4", "short5"]
+LANES = 4
+PIXEL_IN_BITS = 96
+PIXEL_OUT_BITS = 68
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("chains")
+parser.add_argument("--revision", choices=["a", "b"], required=True)
+parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"))
+args = parser.parse_args()
+
+results = []
+
+
+def item(name, passed, figure):
+    results.append((name, passed, figure))
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        sys.exit(f"check_floorplan: {args.def_file} has no {name} section")
+    return match.group(1)
+
+
+text = open(args.def_file).read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+die = [int(v) / units for v in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+
+# Outline
+ratio = die_width / die_height
+item("aspect_ratio", 3.2 <= ratio <= 3.8, f"{ratio:.2f}:1 ({die_width:.1f} x {die_height:.1f} um)")
+
+# Components
+components = {}
+for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.M | re.S):
+    name, master, rest = match.groups()
+    place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+    components[name] = (master, place.group(1) if place else None,
+                        (int(place.group(2)) / units, int(place.group(3)) / units) if place else None,
+                        place.group(4) if place else None)
+
+macros = {}
+for name, (master, status, location, orientation) in components.items():
+    if master != SRAM:
+        continue
+    slot = re.search(r"u_(long[0-5]|short[0-5]|clip)\b", name)
+    if not slot:
+        sys.exit(f"check_floorplan: macro {name} is not a row-buffer slot")
+    macros[slot.group(1)] = (location, orientation, status)
+item("macro_count", len(macros) == 13, f"{len(macros)} macros")
+if len(macros) != 13:
+    sys.exit(f"check_floorplan: expected 13 macros, found {sorted(macros)}")
+
+
+def row_check(row, orientation, least_channel, name):
+    placed = sorted(row, key=lambda slot: macros[slot][0][0])
+    item(f"{name}_order", placed == row, " ".join(placed))
+    heights = {macros[slot][0][1] for slot in row}
+    item(f"{name}_aligned", len(heights) == 1, f"{len(heights)} distinct y")
+    orientations = {macros[slot][1] for slot in row}
+    item(f"{name}_orientation", orientations == {orientation}, " ".join(sorted(orientations)))
+    fixed = {macros[slot][2] for slot in row}
+    item(f"{name}_fixed", fixed <= {"FIXED", "FIRM"}, " ".join(sorted(fixed)))
+    xs = [macros[slot][0][0] for slot in row]
+    channels = [xs[i + 1] - xs[i] - SRAM_SIZE[0] for i in range(len(xs) - 1)]
+    item(f"{name}_channels", min(channels) >= least_channel, f"narrowest {min(channels):.1f} um, at least {least_channel}")
+    return xs
+
+
+north_x = row_check(NORTH_ROW, "FS", 90.0, "north_row")
+south_x = row_check(SOUTH_ROW, "N", 60.0, "south_row")
+north_y = macros["long0"][0][1]
+south_y = macros["short0"][0][1]
+item("rows_north_above_south", north_y > south_y + SRAM_SIZE[1], f"north y {north_y:.1f}, south y {south_y:.1f}")
+
+# Routing gaps beside the end macros, under hard placement blockages
+core = re.findall(r"^ROW \S+ \S+ (\d+) (\d+)", text, re.M)
+core_x0 = min(int(x) for x, _ in core) / units
+core_x1 = max(int(m.group(1)) / units + int(m.group(2)) * int(m.group(3)) / units
+              for m in re.finditer(r"^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M))
+blockages = [tuple(int(v) / units for v in m.groups())
+             for m in re.finditer(r"- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)]
+west_gap = north_x[0] - die[0]
+east_gap = die[2] - (north_x[-1] + SRAM_SIZE[0])
+
+
+def blocked(x0, x1, y0, y1):
+    return any(b[0] <= x0 + 0.01 and b[2] >= x1 - 0.01 and b[1] <= y0 + 0.01 and b[3] >= y1 - 0.01 for b in blockages)
+
+
+item("end_gaps", min(west_gap, east_gap) >= 25.0, f"west {west_gap:.1f} um, east {east_gap:.1f} um")
+item("end_gaps_blocked",
+     blocked(core_x0, north_x[0], north_y, north_y + SRAM_SIZE[1]) and
+     blocked(north_x[-1] + SRAM_SIZE[0], core_x1, north_y, north_y + SRAM_SIZE[1]),
+     f"{len(blockages)} placement blockages")
+corridor = [b for b in blockages if b[0] <= core_x0 + 0.01 and b[2] >= core_x1 - 0.01 and b[3] < south_y]
+item("output_corridor", bool(corridor), f"{corridor[0][3] - corridor[0][1]:.1f} um high" if corridor else "none")
+
+# Pins
+pins = {}
+for match in re.finditer(r"^\s*- (\S+) \+ NET \S+(.*?);\s*$", section(text, "PINS"), re.M | re.S):
+    name, body = match.groups()
+    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+    if place:
+        pins[name] = (int(place.group(1)) / units, int(place.group(2)) / units)
+
+
+def side(point):
+    x, y = point
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+def ordered(names):
+    xs = [pins[name][0] for name in names]
+    return all(a < b for a, b in zip(xs, xs[1:]))
+
+
+inputs = bus("pix_in_data", LANES * PIXEL_IN_BITS)
+input_order = inputs[:2 * PIXEL_IN_BITS] + ["pix_in_valid", "pix_in_sof", "pix_in_sor"] + inputs[2 * PIXEL_IN_BITS:]
+item("input_pins_north", all(side(pins[name]) == "north" for name in input_order), f"{len(input_order)} pins")
+item("input_pins_lane_major", ordered(input_order), "lane 0 at the west end")
+
+outputs = bus("rep_out_data", LANES * PIXEL_OUT_BITS)
+output_order = outputs[:2 * PIXEL_OUT_BITS] + ["rep_out_valid", "rep_out_sof", "rep_out_sor"] + outputs[2 * PIXEL_OUT_BITS:]
+output_x = [pins[name][0] for name in output_order]
+third = die_width / 3
+if args.revision == "a":
+    span_ok = max(output_x) <= die[0] + third
+    span = "west third"
+else:
+    span_ok = min(output_x) >= die[2] - third
+    span = "east third"
+item("output_pins_south", all(side(pins[name]) == "south" for name in output_order), f"{len(output_order)} pins")
+item("output_pins_span", span_ok, f"{min(output_x):.1f} to {max(output_x):.1f} um, {span}")
+item("output_pins_order", ordered(output_order), "lane 0 at the west end")
+
+west = [name for name in pins if re.match(r"(s_axi_|scan_|pix_clk|cfg_clk|pix_rst_n|cfg_rst_n)", name)]
+item("west_pins", len(west) > 0 and all(side(pins[name]) == "west" for name in west), f"{len(west)} pins")
+
+# Utilization: cell area over the core less macros and hard blockages
+sizes = {}
+lef = open(args.lef).read()
+for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", lef, re.M | re.S):
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+    if size:
+        sizes[match.group(1)] = (float(size.group(1)) * float(size.group(2)), "")
+cell_area = 0.0
+for name, (master, *_rest) in components.items():
+    if master == SRAM or master not in sizes:
+        continue
+    if re.search(r"__(fill|decap|tapvpwrvgnd)", master):
+        continue
+    cell_area += sizes[master][0]
+core_area = (core_x1 - core_x0) * (max(int(y) for _, y in core) / units + 2.72 - min(int(y) for _, y in core) / units)
+free_area = core_area - 13 * SRAM_SIZE[0] * SRAM_SIZE[1] - sum((b[2] - b[0]) * (b[3] - b[1]) for b in blockages)
+utilization = 100 * cell_area / free_area
+item("utilization", utilization >= 55.0, f"{utilization:.1f}% of {free_area / 1e6:.3f} mm2, target 55%")
+
+# Routing layers: no signal wire above met4
+nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+if nets:
+    high = len(re.findall(r"\bmet5\b", nets.group(1)))
+    item("signal_layers", high == 0, f"{high} met5 segments on signal nets")
+
+# Scan chains: eight chains, every flop in one, no plain flop left
+chains = {}
+listed = set()
+for line in open(args.chains):
+    if line.startswith("#"):
+        header = re.match(r"# chain (\d) (\w+) length (\d+)", line)
+        if header:
+            chains[int(header.group(1))] = [header.group(2), int(header.group(3)), 0]
+        continue
+    fields = line.split()
+    if len(fields) != 3:
+        sys.exit(f"check_floorplan: unparsed chain line: {line.strip()}")
+    chains[int(fields[0])][2] += 1
+    listed.add(fields[2].replace("\\", ""))
+domains = [chains[chain][0] for chain in sorted(chains)]
+item("scan_chains", domains == ["pix_clk"] * 7 + ["cfg_clk"], " ".join(domains))
+item("scan_chain_lengths", all(length == count for _, length, count in chains.values()),
+     " ".join(str(count) for _, _, count in chains.values()))
+flops = {name.replace("\\", ""): master for name, (master, *_rest) in components.items()
+         if re.search(r"__(s?e?df\w*)_\d+$", master)}
+plain = [name for name, master in flops.items() if not re.search(r"__se?df", master)]
+unlisted = [name for name, master in flops.items() if re.search(r"__se?df", master) and name not in listed]
+item("scan_flops", not plain and not unlisted and len(listed) == len(flops),
+     f"{len(flops)} flops, {len(plain)} plain, {len(unlisted)} not in a chain, {len(listed)} listed")
+
+# Verdict
+pending = {}
+if os.path.exists(args.pending):
+    for line in open(args.pending):
+        fields = line.split(None, 1)
+        if fields and not line.startswith("#"):
+            pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+failed = 0
+opened = 0
+for name, passed, figure in results:
+    key = f"floorplan-{name}"
+    if passed:
+        state = "PASS"
+    elif key in pending:
+        state = "OPEN"
+        opened += 1
+    else:
+        state = "FAIL"
+        failed += 1
+    print(f"{state:5} {name:28} {figure}")
+print(f"{len(results) - failed - opened} passed, {failed} failed, {opened} open")
+sys.exit(1 if failed else 0)
