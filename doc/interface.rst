@@ -53,7 +53,8 @@ edge 1.
 A ``pix_rst_n`` pulse alone clears the pixel path, the row buffer sequencer,
 the pixel-side copies of the settings (back to their defaults), a pending
 ``COMMIT``, the sticky status, the counters and the snapshots. ``rep_out_valid``
-is low while it acts, and beats in flight are lost. Registers on ``cfg_clk`` keep
+is low from the first rising edge of ``pix_clk`` after ``pix_rst_n`` falls until
+the reset has ended, and beats in flight are lost. Registers on ``cfg_clk`` keep
 their values. AXI accesses to the pixel-domain registers (``CONTROL``,
 ``STATUS``, ``CLIP_COUNT``, ``MOTION_COUNT``, ``FRAME_COUNT``) complete with
 SLVERR while ``pix_rst_n`` acts, and a write among them has no effect.
@@ -120,6 +121,9 @@ Within a pixel, bits ``[15:0]``, ``[31:16]``, ``[47:32]`` and ``[63:48]`` are th
 repaired samples A0, A90, A180 and A270, unsigned, in units of the long
 exposure's LSB. Bits ``[65:64]`` are the repair code, bit 66 the bloom flag and
 bit 67 the motion flag.
+
+While ``rep_out_valid`` is low, ``rep_out_sof`` and ``rep_out_sor`` are low and
+``rep_out_data`` holds the last beat (all zeros after ``pix_rst_n``).
 
 Output beats come in input order, one row behind the input: row ``r`` is
 emitted while row ``r+1`` arrives, and the frame's last row after it has been
@@ -189,8 +193,11 @@ which beats are accepted, which rows are emitted and which sticky error is set.
   dropped until the next start of frame.
 * A beat without start of row after the 256th beat of a row is dropped and sets
   ``ROW_LENGTH``. The row counts as complete.
-* A start of row after the ``FRAME_ROWS``-th complete row sets ``FRAME_LENGTH``,
-  and beats are dropped until the next start of frame.
+* After the ``FRAME_ROWS``-th complete row, a beat without start of row is an
+  extra beat of that row: it is dropped and sets ``ROW_LENGTH``. A start of row
+  there sets ``FRAME_LENGTH``.
+* After a frame has ended on an error, beats are dropped until the next start of
+  frame, and they set no further error.
 
 A row that is emitted as a last row has no row below it. When a frame ends on an
 incomplete row, the pixels of that row that were received still count as its
