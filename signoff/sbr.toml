@@ -2,6 +2,9 @@ include = "signoff/sbr.limits.toml"
 design = "design.json"
 patience = 3
 
+# cfg_clk is divided by two from the source of pix_clk outside the block, rising edges aligned
+related_clocks = [["cfg_clk", "pix_clk"]]
+
 [files]
 synth = "build/sbr/synth/sbr.v"
 def = "build/sbr/final/sbr.def"
@@ -15,6 +18,16 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[timing.macro_pin]]
 name = ["u_row_buffer.u_*.u_macro/addr0*", "u_row_buffer.u_*.u_macro/addr1*"]
 reason = "the SRAM's typical view limits address slew to 0.04 ns, which no cell of the kit drives; these pins are held to the SDC's 1.5 ns instead"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is 0; bits 31 to 21 are read only from ID, and those are its zero bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]", "scan_mode"]
+reason = "no register has bits above 17, so the top data bits and the top byte's strobe are never stored; scan_mode selects nothing in a design whose only test logic is the scan muxes and clock-gate test enables, both on scan_en"
 
 [[mode]]
 name = "func"
