@@ -49,6 +49,9 @@ include tools/xprop.mk
 # Revision B, by ECO on revision A's routed database
 -include eco/eco.mk
 
+# Hand-off views of both revisions for chip integration
+-include flow/handoff.mk
+
 # Checks of the placed and routed design against the floorplan and flow targets
 check-floorplan: $(BUILD)/place/sbr.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/sbr.def $(BUILD)/place/scan_chains.txt --revision a
