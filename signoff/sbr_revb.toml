@@ -1,0 +1,74 @@
+include = "signoff/sbr.limits.toml"
+name = "sbr-revb"
+design = "design.json"
+patience = 3
+
+# cfg_clk is divided by two from the source of pix_clk outside the block, rising edges aligned
+related_clocks = [["cfg_clk", "pix_clk"]]
+
+# Revision B: an ECO on revision A's routed database, from the copy of it that the ECO started from
+[files]
+synth = "build/sbr_revb/start/synth.v"
+def = "build/sbr_revb/final/sbr.def"
+gds = "build/sbr_revb/final/sbr.gds"
+
+[frozen]
+start = "build/sbr_revb/start/sbr.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["rep_out_data[*]", "rep_out_valid", "rep_out_sof", "rep_out_sor"]
+reason = "the output bus moves to the east third of the south edge in the same order, so its pins change shape and place while every other pin stays"
+
+# Revision B budgets on the pixel input and the repaired output
+[[timing.port]]
+name = "pix_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rep_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.1]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# At most 3% of revision A's placed cells added, resized or moved
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3
+
+# Design entries, the same as revision A's
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/sbr_revb/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_row_buffer.u_*.u_macro/addr0*", "u_row_buffer.u_*.u_macro/addr1*"]
+reason = "the SRAM's typical view limits address slew to 0.04 ns, which no cell of the kit drives; these pins are held to the SDC's 1.5 ns instead"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is 0; bits 31 to 21 are read only from ID, and those are its zero bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]", "scan_mode"]
+reason = "no register has bits above 17, so the top data bits and the top byte's strobe are never stored; scan_mode selects nothing in a design whose only test logic is the scan muxes and clock-gate test enables, both on scan_en"
+
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/sbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbr_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"
