@@ -52,6 +52,11 @@ include tools/xprop.mk
 # Hand-off views of both revisions for chip integration
 -include flow/handoff.mk
 
+# Small picture of revision A's routed layout for the README
+picture: $(BUILD)/final/sbr.odb
+	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(BUILD) IMAGE_RESOLUTION=6.0 IMAGE_FILE=$(CURDIR)/runs/sbr_reva.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
+
 # Checks of the placed and routed design against the floorplan and flow targets
 check-floorplan: $(BUILD)/place/sbr.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/sbr.def $(BUILD)/place/scan_chains.txt --revision a
@@ -75,7 +80,14 @@ ci:
 	@echo "ci: 8 passed, 0 failed"
 
 # Full sign-off of both revisions, with the project's own checks
-signoff: layout
+signoff:
+	$(MAKE) layout
 	signoff run signoff/sbr.toml --out build/signoff/sbr
-	$(MAKE) scan-sim xprop check-floorplan check-flow
+	$(MAKE) check-floorplan check-flow scan-sim xprop
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
+	$(MAKE) eco
+	signoff run signoff/sbr_revb.toml --out build/signoff/sbr-revb
+	python3 scripts/check_floorplan.py build/sbr_revb/final/sbr.def $(BUILD)/place/scan_chains.txt --revision b
+	$(MAKE) scan-sim SCAN_NETLIST=build/sbr_revb/final/sbr.v SCAN_SIM_DIR=build/sbr_revb/scan_sim
+	$(MAKE) equiv EQUIV_NETLIST=build/sbr_revb/final/sbr.v
+	$(MAKE) handoff

@@ -177,6 +177,17 @@ set corridor_y0 [expr {$core_y0 + $repeater_rows * $row_height}]
 set corridor_y1 [expr {$core_y0 + $corridor - $repeater_rows * $row_height}]
 hard_keepout $core_x0 $corridor_y0 $core_x1 $corridor_y1
 
+# South channels
+# The placer otherwise fills the south channels with lane logic, and the wires that run down them to the south strip
+# then overflow in global routing. Soft blockages keep the channels for wires and buffers. Their lowest 110 um stay
+# open, because the output registers of lanes 1 and 2 sit at the channel mouths.
+foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+  set x0 [expr {[[[dict get $macros $left] getBBox] xMax] / double($dbu)}]
+  set x1 [expr {[[[dict get $macros $right] getBBox] xMin] / double($dbu)}]
+  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$south_y + 110}]] [to_dbu $x1] [to_dbu $south_top]]
+  $blockage setSoft
+}
+
 # Taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 

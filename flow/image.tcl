@@ -11,5 +11,6 @@ read_lef $build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 read_def $build/$stage/sbr.def
 
 # Supply nets and physical cells hidden, so that cells and signal wires show
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build/$stage/sbr.png
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$build/$stage/sbr.png"}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
