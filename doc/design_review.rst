@@ -1,0 +1,106 @@
+Design review
+=============
+
+The implementation plan was reviewed before design work by reviewers who had only
+the requirements and the plan. Each finding below came with a failing case, and the
+plan was fixed before the RTL was written. The last column names the bench run or
+layout run that covers the finding. Bench runs are the ``+test=`` entries of
+``design.json``, and layout runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Pixel (9, 40) clipped. The clip-flag macro was rewritten with row 10 while
+       row 10 arrived, so row 10 was repaired with itself as the row above and
+       (10, 40) lost its bloom flag.
+     - High
+     - The clip-flag macro holds the two rows above the incoming row. Each word is
+       read when its beat arrives and rewritten a fixed few cycles later.
+     - Bench run ``bloom_edges``
+   * - DR-2
+     - At two lanes, adjacent beats shared a clip-flag word and one cycle read and
+       wrote it on the two ports.
+     - High
+     - Only four lanes are built, where every beat has a word of its own. No two
+       lane build exists, so the case cannot arise.
+     - None. The design is fixed at four lanes (``sbr_pkg``).
+   * - DR-3
+     - Beat c passed into the lanes before beat c+1 of the row below arrived, so a
+       clipped pixel at column 4c+4 of row r+1 never flagged 4c+3 of row r.
+     - High
+     - Input alignment holds each beat until its right neighbour arrives or the
+       row ends.
+     - Bench run ``gaps``
+   * - DR-4
+     - With no vertical blanking, the next frame's start of frame reloaded the
+       settings while the last row of the previous frame was still repaired.
+     - High
+     - Input-side settings act at the start of frame, the rest travel with the
+       frame, and snapshots are taken at the frame's last output beat.
+     - Bench run ``settings``
+   * - DR-5
+     - 32 weight writes straddled a start of frame, which then merged with a mixed
+       table.
+     - Medium
+     - ``COMMIT``: the first start of frame after it takes the whole set.
+     - Bench run ``commit``
+   * - DR-6
+     - A one-cycle pulse between the two clocks was lost, or a clear acted twice.
+     - High
+     - Sticky status and counters live on ``pix_clk``. Commands from ``cfg_clk``
+       act in exactly one ``pix_clk`` cycle, signals back are held two cycles.
+     - Bench run ``status`` (events swept over 25 offsets against a clear)
+   * - DR-7
+     - The ``cfg_clk`` tree arrived about 2.2 ns before ``pix_clk``, so about 1,300
+       configuration paths needed hold repair.
+     - Medium
+     - A root delay on ``cfg_clk`` matches the mean arrivals within 0.3 ns.
+     - Clock tree stage log and ``runs/reva-channels.rst``: mean arrivals
+       within 0.08 ns at ss and ff, hold cell counts
+   * - DR-8
+     - At 3,970 by 1,134 um the centre strip had to hold 115% of its area in lane
+       cells.
+     - High
+     - Thin north strip, lanes also use the north channels and both end zones,
+       bands sized from trial synthesis.
+     - ``runs/reva-channels.rst``: cell area and density by band (no density
+       map picture was made)
+   * - DR-9
+     - The output bus had no tracks along the centre strip, in either revision.
+     - High
+     - An output corridor along the south edge, output registers where each lane
+       meets it, and a narrow weight-table bus.
+     - ``runs/reva-channels.rst`` and ``runs/revb-eco.rst``. Revision A's
+       global route keeps 101 tracks of overflow, which the router clears, so
+       this is met only after detailed routing
+   * - DR-10
+     - LONG0 and LONG5 had pins facing the core edge, with no room to route them.
+     - High
+     - A routing gap of at least 25 um under a hard placement blockage at each end.
+     - ``scripts/check_floorplan.py`` (``end_gaps``, ``end_gaps_blocked``), and
+       sign-off ``routing`` with no opens
+   * - DR-11
+     - A start of frame on the first edges after ``pix_rst_n`` was lost with its
+       frame.
+     - Medium
+     - The specification gives the first accepted edge after each reset.
+     - Bench runs ``resets_pix`` and ``resets_cfg``
+   * - DR-12
+     - An asynchronous reset in one domain cleared registers that the other domain
+       was capturing.
+     - Medium
+     - Only the synchronizers have an asynchronous clear.
+     - Bench runs ``resets_pix`` and ``resets_cfg``
+   * - DR-13
+     - The per-lane motion flag was formed from the carry-out, so column 40 lost
+       its hysteresis from column 39.
+     - Medium
+     - The carry-in is registered with the beat.
+     - Bench run ``motion``

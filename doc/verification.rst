@@ -1,0 +1,115 @@
+Verification
+============
+
+The reference model (``model/sbr_model.py``) follows :doc:`interface` bit for bit.
+It takes a test description (frames, pixel content, gaps, framing errors, resets,
+AXI transactions) and writes four files a case into ``tests/cases``: the input
+script, the pixel beats, the AXI operations and the expected output. Every case
+file says in its first line that it is generated, and ``make cases`` writes them
+all again (about 10 s). ``make model-test`` runs the model's own checks, which
+compare it with hand-worked examples of every formula.
+
+The testbench (``tb/sbr_tb.sv``) was written from the specification, not from the
+RTL. It replays a case, compares every output beat in order (all 272 data bits and
+both markers), every AXI response and read value, and checks in every cycle that
+the markers are low and the data holds while ``rep_out_valid`` is low. Where the
+specification leaves a cycle free (a commit close to a start of frame, an event
+close to a clear), the model gives both outcomes and the bench takes the one that
+the ports show, within the specification's bounds.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Three 4-row frames with a beat every cycle, realistic pixels with clipping
+       and motion. Prints ``FIGURE row_cycles``, which must be 256, and gives the
+       activity for power
+   * - ``bloom_edges``
+     - Single clipped pixels at corners, lane, beat and row edges, back-to-back
+       frames, 1-row frames, a frame that ends on a partial row
+   * - ``gaps``
+     - Mid-row gaps of 17 to 70 cycles, clipped pixels at columns 4c+3 and 4c+4,
+       single output beats
+   * - ``settings``
+     - Settings and ``FRAME_ROWS`` (1 and 4) changed every frame with no blanking,
+       counters and ``FRAME_COUNT`` per frame, a write while ``COMMIT`` is pending
+   * - ``commit``
+     - The start of frame swept over 16 offsets from the commit write
+   * - ``status``
+     - ``NO_SOF``, ``ROW_LENGTH`` (short and long rows, extra beats after the last
+       row) and ``FRAME_LENGTH`` (early and long), events swept against clears
+   * - ``resets_pix``, ``resets_cfg``
+     - Each reset alone in mid-traffic and during a flush, starts of frame on
+       release edges 1 to 3, an AXI access on the first edge after release,
+       ``cfg_rst_n`` around a committed start of frame, ``pix_rst_n`` during a
+       snapshot read
+   * - ``motion``
+     - Carry-in 1 with carry-out 0 at every lane, thresholds hit exactly, one full
+       1,024-row frame in which every pixel is repaired and moving (both counters
+       must read 0x100000)
+   * - ``axi``
+     - AW before W and W before AW, delayed ready, read and write on one edge,
+       SLVERR cases, byte strobes, unaligned addresses, ``FRAME_ROWS`` out of range
+   * - ``random``, ``random_resets``
+     - Random frames, gaps, settings and framing errors, the second with resets
+
+Sign-off runs the bench on the RTL, on the synthesized and on the routed netlist
+(from three random starts and from all ones), measures line and branch coverage and
+draws mutants. In the last recorded run all twelve runs passed everywhere, coverage
+was 100% of lines and branches, and 30 of 30 mutants and 20 of 20 in control logic
+were caught.
+
+Own checks
+----------
+
+Each of the project's own checks was run once on a bad input and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Bad input that failed
+   * - Four-state reset check of the RTL
+     - ``make xprop``
+     - The lanes' valid bits without their reset: 5 of 400 cycles had an unknown
+       control output
+   * - Scan shift of the final netlist
+     - ``make scan-sim``
+     - Two scan inputs of chain 5 swapped: 794 of 1,622 bits failed on that chain
+   * - Equivalence with the RTL
+     - ``make equiv``
+     - One ``and2`` of the netlist replaced by an ``or2``: no proof (exit 2)
+   * - Floorplan and scan targets
+     - ``scripts/check_floorplan.py``
+     - One north-row macro unflipped; revision A's pins judged as revision B's
+   * - Flow gate
+     - ``scripts/check_flow.py``
+     - A final-stage log without its unrouted-net count
+   * - Revision B against revision A
+     - ``scripts/check_eco.py``
+     - A DEF with a flop resized, a clock buffer moved and a clock wire shifted
+   * - Hand-off views
+     - ``scripts/check_handoff.py``
+     - Each view damaged in turn
+   * - Model self-checks
+     - ``make model-test``
+     - A deliberately wrong expected value
+
+Not covered
+-----------
+
+* Capture in scan mode (``scan_en`` = 0 with ``scan_mode`` = 1) and fault
+  coverage: no ATPG was run. The shift simulation proves the chains' connections
+  and order, with zero delays; shift timing rests on sign-off in the ``shift``
+  mode.
+* Counter wrap at 2^21 pixels and 2^16 frames is not reached by any run.
+* Equivalence is proved in functional mode only, with ``scan_en`` and
+  ``scan_mode`` held at 0.
+* SRAM timing rests on the kit's typical view alone, so slack on paths through the
+  macros is an estimate at ss and ff.

@@ -1,0 +1,86 @@
+Runs
+====
+
+Every layout and sign-off run that was finished or that decided something, newest
+last. Slack is in ns at the slow corner for setup (WNS, TNS) and at the worse of
+the slow and fast corners for hold. Overflow is the global router's count of
+tracks after its last pass. DRC counts the router's markers after detailed routing
+(layout runs) or the kit's DRC deck (sign-off runs). Area is the standard-cell area
+without fill, taps and decap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - L1
+     - before ``e6b0cde``
+     - Global route, failed
+     - 
+     - 
+     - 
+     - overflow
+     - 
+     - 
+     - ``reva-floorplan.rst``
+   * - L2
+     - ``e6b0cde``
+     - Final
+     - +0.174
+     - 0
+     - +0.083
+     - 509
+     - 0
+     - 617,181
+     - ``reva-floorplan.rst``
+   * - S1
+     - layout ``e6b0cde``, configuration ``9c2ec35``
+     - Whole sign-off, FAIL
+     - +0.252
+     - 0
+     - +0.040
+     - 
+     - 0
+     - 617,181
+     - ``reva-signoff.rst``
+   * - S2
+     - configuration ``2f0ba29``, layout ``e6b0cde``
+     - Whole sign-off, stopped during DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``reva-signoff.rst``
+   * - L3
+     - ``2f0ba29``
+     - Final
+     - +0.826
+     - 0
+     - +0.089
+     - 101
+     - 0
+     - 
+     - ``reva-channels.rst``
+   * - E1
+     - ``2f0ba29``
+     - Revision B, final
+     - +0.826
+     - 0
+     - +0.089
+     - 
+     - 0
+     - 
+     - ``revb-eco.rst``
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+revision, written by ``signoff run --record``.

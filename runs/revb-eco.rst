@@ -1,0 +1,65 @@
+Revision B: ECO on revision A's routed database (E1)
+====================================================
+
+Revision B starts from a copy of revision A's final database of run L3 (commit
+``2f0ba29``). The pin stage walks back from each ``rep_out`` port buffer and
+removes the repeaters that serve only that port, then moves the 275 output pins
+by +2,803.24 um, which maps revision A's span (12.65 to 1,404.15 um) onto the east
+third (2,815.89 to 4,207.39 um) in the same order. The port buffers follow their
+pins. The repair stage holds every other net and locks every existing cell, then
+repairs the freed nets against the revision B budgets on global routes, and the
+route stage keeps the clock nets fixed while the router rewires the rest.
+
+From the stage logs:
+
+::
+
+    pins: 533 repeaters and 0 diodes removed from the output nets
+    pins: revision A span 12.650 to 1404.150 um, offset 2803.240 um, revision B span 2815.890 to 4207.390 um
+    repair: 327 cells added, 0 resized, 0 moved
+    route: 1265 clock nets held
+    check_eco: added, resized and moved 602 = 1.04% of the start
+    check_eco: registers, macros and the clock network are unchanged
+
+.. list-table:: Timing with the revision B constraints (flow extraction)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - ``pix_in`` setup
+     - ``rep_out`` setup
+   * - func, slow
+     - +0.826
+     - +0.315
+     - +1.214
+     - +0.970
+   * - func, fast
+     - +2.969
+     - +0.089
+     - +3.221
+     - +3.220
+   * - shift, slow
+     - +17.017
+     - +0.315
+     -
+     -
+   * - shift, fast
+     - +18.424
+     - +0.089
+     -
+     -
+
+The router ended with 0 violations. The incremental global route started from
+revision A's guides, which carry 4 tracks of overflow, and reported nothing worse.
+
+Earlier tries, on revision A's layout of L2 while the ECO was written: with the
+nets marked untouchable but the cells not locked, repair still moved 23 cells,
+two of them flip-flops, so every existing cell is now locked. Without fixed clock
+nets, the router rewired six clock leaf nets, so the clock nets are now held, and
+44 new cells that landed under clock metal are legalised again around temporary
+blockages.
+
+``pix_rst_n`` keeps revision A's 3.6 ns budget in revision B, because the
+revision raises the delay of the pixel input bus alone. At 4.5 ns its recovery
+path at the reset synchronizer would miss by about 0.5 ns (flow extraction).
