@@ -2,7 +2,7 @@
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real build folder with
 # its inputs one level below.
 EQUIV_NETLIST ?= $(BUILD)/final/sbr.v
-EQUIV_DIR = $(realpath build)/sbr/equiv
+EQUIV_DIR ?= $(or $(realpath build),$(abspath build))/sbr/equiv
 EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
