@@ -70,7 +70,7 @@ early: $(BUILD)/place/sbr.odb
 # Continuous integration: model, bench, mutants, the flow at full size, its gates and equivalence
 ci:
 	$(MAKE) model-test
-	signoff run signoff/sbr.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/sbr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) $(BUILD)/final/sbr.odb
 	$(MAKE) early
 	$(MAKE) check-floorplan
