@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build/sbr
+SBR_BUILD := $(CURDIR)/$(BUILD)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMP := scripts/stamp.sh
 comma := ,
@@ -24,13 +25,13 @@ bench:
 	signoff run signoff/sbr.toml --only design,bench --out build/signoff/bench
 
 # Synthesis, redone when the RTL, constraints or script change
-$(BUILD)/synth/inputs.sha: FORCE
+$(SBR_BUILD)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
 
-$(BUILD)/synth/sbr.v: $(BUILD)/synth/inputs.sha
+$(SBR_BUILD)/synth/sbr.v: $(SBR_BUILD)/synth/inputs.sha
 	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 
-synth: $(BUILD)/synth/sbr.v
+synth: $(SBR_BUILD)/synth/sbr.v
 
 # Layout stages
 include flow/flow.mk
@@ -53,25 +54,25 @@ include tools/xprop.mk
 -include flow/handoff.mk
 
 # Small picture of revision A's routed layout for the README
-picture: $(BUILD)/final/sbr.odb
+picture: $(SBR_BUILD)/final/sbr.odb
 	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(BUILD) IMAGE_RESOLUTION=6.0 IMAGE_FILE=$(CURDIR)/runs/sbr_reva.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
 
 # Checks of the placed and routed design against the floorplan and flow targets
-check-floorplan: $(BUILD)/place/sbr.odb
+check-floorplan: $(SBR_BUILD)/place/sbr.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/sbr.def $(BUILD)/place/scan_chains.txt --revision a
 
-check-flow: $(BUILD)/final/sbr.odb
+check-flow: $(SBR_BUILD)/final/sbr.odb
 	python3 scripts/check_flow.py $(BUILD)
 
-early: $(BUILD)/place/sbr.odb
+early: $(SBR_BUILD)/place/sbr.odb
 	signoff run signoff/sbr.toml --early $(BUILD)/place/sbr.def --out build/signoff/sbr.early
 
 # Continuous integration: model, bench, mutants, the flow at full size, its gates and equivalence
 ci:
 	$(MAKE) model-test
 	signoff run signoff/sbr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) $(BUILD)/final/sbr.odb
+	$(MAKE) layout
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
