@@ -5,8 +5,10 @@ proc ::pnr_hook::after_load {} {
   set_effort high
 }
 
-# Clock tree skew bound, inside the 0.6 ns limit within pix_clk; without it the tree spends skew on timing
-set ::pnr_options(clock_tree_synthesis) {-max_skew 0.45}
+# Clock tree skew bound, inside the 0.6 ns limit within pix_clk; without it the tree spends skew on timing.
+# The sink slew bound at the slow corner keeps clock pins under 150 ps at the typical corner, which thin clusters
+# of input registers in the north strip exceeded (164.7 ps) without it.
+set ::pnr_options(clock_tree_synthesis) {-max_skew 0.45 -max_sink_slew 0.2}
 
 # Repair on extracted parasitics after detailed routing, with its own routing and antenna passes
 proc ::pnr_hook::after_route {} {
