@@ -39,6 +39,30 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $port_buffers] port buffers"
 
+# The placer would pull each port buffer towards its register, which leaves the long wire on the port side, where
+# the untouchable buffer cannot repair it. So each buffer goes to the core edge beside its pin, is legalized there
+# and then stays fixed, and repair buffers the wire between it and its register instead.
+set core [$block getCoreArea]
+foreach name $port_buffers {
+  set inst [$block findInst $name]
+  set bterms {}
+  foreach pin {A X} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      lappend bterms {*}[$net getBTerms]
+    }
+  }
+  set pin_box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+}
+pad_cells
+detailed_placement
+foreach name $port_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
 # Timing-driven placement from there
 global_placement -skip_initial_place -timing_driven -routability_driven -density $density \
   {*}[extra_options global_placement]

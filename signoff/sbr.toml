@@ -16,8 +16,8 @@ lef = "build/sbr/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
-name = ["u_row_buffer.u_*.u_macro/addr0*", "u_row_buffer.u_*.u_macro/addr1*"]
-reason = "the SRAM's typical view limits address slew to 0.04 ns, which no cell of the kit drives; these pins are held to the SDC's 1.5 ns instead"
+name = ["u_row_buffer.u_*.u_macro/addr0*", "u_row_buffer.u_*.u_macro/addr1*", "u_row_buffer.u_*.u_macro/wmask0*"]
+reason = "the SRAM's typical view limits address and mask slew to 0.04 ns, which no cell of the kit drives; these pins are held to the SDC's 1.5 ns instead"
 
 [[allow]]
 what = "constant_output"
