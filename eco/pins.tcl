@@ -169,7 +169,9 @@ foreach entry $output_ports port_buffer $port_buffers {
   puts $order_file [format "%s %.3f %.3f" [$bterm getName] [expr {[lindex $entry 1] / double($dbu)}] $x]
 
   # Port buffer on the first repeater row, beside its pin
+  # Revision A keeps its port buffers fixed beside their pins, so each is freed to move with its pin
   set buffer_width [[$port_buffer getMaster] getWidth]
+  $port_buffer setPlacementStatus PLACED
   $port_buffer setOrient R0
   $port_buffer setLocation [expr {round($x * $dbu) - $buffer_width / 2}] [[$block getCoreArea] yMin]
 }
@@ -177,6 +179,9 @@ close $order_file
 
 # Only the port buffers move here
 legalise $port_buffers
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
 destroy_wires $touched_nets
 global_route -end_incremental
 
