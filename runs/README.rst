@@ -81,6 +81,46 @@ without fill, taps and decap cells.
      - 0
      - 
      - ``revb-eco.rst``
+   * - S3
+     - ``2f0ba29``
+     - Whole sign-off, FAIL (electrical)
+     - +0.961
+     - 0
+     - +0.053
+     -
+     - 0
+     - 625,643
+     - ``reva-signoff.rst``
+   * - S4
+     - ``2f0ba29``, revision B
+     - Whole sign-off, FAIL (electrical)
+     - +0.961
+     - 0
+     - +0.054
+     -
+     - 0
+     - 627,390
+     - ``reva-signoff.rst``
+   * - L4
+     - ``1acc718``
+     - Final
+     - +0.653
+     - 0
+     - +0.075
+     - 91
+     - 0
+     -
+     - ``reva-signoff.rst``
+   * - E2
+     - ``a6f272f``
+     - Revision B, final
+     - +0.653
+     - 0
+     - +0.075
+     -
+     - 0
+     -
+     - ``revb-eco.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

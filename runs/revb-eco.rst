@@ -63,3 +63,24 @@ blockages.
 ``pix_rst_n`` keeps revision A's 3.6 ns budget in revision B, because the
 revision raises the delay of the pixel input bus alone. At 4.5 ns its recovery
 path at the reset synchronizer would miss by about 0.5 ns (flow extraction).
+
+E2: on revision A's layout of L4
+--------------------------------
+
+Revision A now keeps its port buffers fixed beside their pins, so the pin stage
+frees each ``rep_out`` port buffer before it follows its pin and fixes it again
+after legalisation (the first try stopped with ODB-0359, a move of a fixed
+instance). From the stage logs of commit ``a6f272f``:
+
+::
+
+    pins: 351 repeaters and 0 diodes removed from the output nets
+    check_eco: added 292, removed 351, resized 0, moved 275, nets rerouted 579
+    check_eco: added, resized and moved 567 = 0.99% of the start
+    check_eco: registers, macros and the clock network are unchanged
+    timing: func  slow setup   0.653 hold   0.293 | pix_in setup   0.701 hold   0.293 | rep_out setup   1.015 hold   0.583
+    timing: func  fast setup   2.944 hold   0.075 | pix_in setup   3.103 hold   0.075 | rep_out setup   3.207 hold   0.175
+
+With the 4.5 ns budget the pixel inputs keep 0.701 ns of setup slack at ss, so
+revision A leaves them 1.6 ns at its own 3.6 ns budget, above the 1.2 ns that the
+plan asks for.

@@ -1,0 +1,86 @@
+Sign-off runs of revision A (S1 to S5) and revision B (S4, S6)
+================================================================
+
+S1: first whole run
+-------------------
+
+Layout of commit ``e6b0cde`` (run L2), configuration of ``9c2ec35``. It failed
+three checks, and everything else passed, DRC and LVS included:
+
+::
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 8 constant outputs not listed under [[allow]] what = "constant_output": s_axi_bresp[0], s_axi_rdata[21], ...
+            fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": s_axi_wdata[18], ...
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 882 crossings with no [[crossing]] entry: u_regs.address_full (cfg_clk) to u_regs.u_pixel.status[2] (pix_clk), ...
+    ERROR record       0 of 1 items passed
+    figures: ... power_mw=220.02 period_ns=9.09 setup_slack_ns=0.25234 hold_slack_ns=0.04029
+
+The constant outputs are bit 0 of both AXI responses (the slave answers only OKAY
+and SLVERR) and the zero bits of ``ID`` in ``s_axi_rdata[31:21]``. The unread
+inputs are the write-data bits above bit 17 and the top strobe, which no register
+stores, and ``scan_mode``. All are listed under ``[[allow]]`` with their reason.
+The 882 crossings are the ordinary timed paths between ``cfg_clk`` and
+``pix_clk``, which keep a fixed phase; the configuration now says so
+(``related_clocks``). Both checks then passed alone on the same layout. The
+missing record is written by a run with ``--record``.
+
+S2 was started with those fixes and ``--record`` on the same layout, and stopped
+during DRC once run L3 had replaced the layout.
+
+S3 and S4: layouts of L3 and E1
+-------------------------------
+
+Revision A on the layout of commit ``2f0ba29`` (S3) and revision B on its ECO
+(S4), both with ``--record``. Each failed ``electrical`` alone:
+
+::
+
+    FAIL  electrical   15 of 19 items passed
+            fail slew/func/ss_100C_1v60: 3 pins over; worst s_axi_rdata[22] 1.525 ns (at most 1.5), u_row_buffer.u_long0.u_macro/wmask0[2] 0.0619 ns (at most 0.04)
+            fail slew/func/tt_025C_1v80: 2 pins over; worst u_row_buffer.u_long0.u_macro/wmask0[2] 0.04812 ns (at most 0.04), ...
+    figures: ... setup_slack_ns=0.96071 hold_slack_ns=0.053401     (S3)
+    figures: ... setup_slack_ns=0.96071 hold_slack_ns=0.05385 eco_changed_cells_pct=1.044     (S4)
+
+The port buffer of ``s_axi_rdata[22]`` stood 1.27 mm from its pin at x = 1,266 um,
+where the placer had pulled it towards the register unit, and as an untouchable
+cell it could not be repaired. The flow now puts every port buffer at the core edge
+beside its pin and fixes it there, so repair buffers the register side instead.
+The SRAM's ``wmask0`` pins carry the same 0.04 ns limit as its address pins, which
+no cell meets reliably; they are now held to the SDC's limit as well.
+
+With the buffers fixed at their pins, a check of ``electrical``, ``slack`` and
+``clocks`` on a trial layout passed the first two and failed ``clocks``: 16 of
+11,791 clock pins had up to 164.7 ps of slew at the typical corner (limit 150 ps),
+all on input registers in the north strip, where sink clusters are long and
+thin. The tree builder now bounds the sink slew at 0.2 ns at the slow corner, and
+the same three checks then passed (setup +0.773 ns, hold +0.072 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S1
+     - S3
+     - S4 (revision B)
+   * - Setup slack (ns)
+     - +0.252
+     - +0.961
+     - +0.961
+   * - Hold slack (ns)
+     - +0.040
+     - +0.053
+     - +0.054
+   * - Standard-cell area (um2)
+     - 617,181
+     - 625,643
+     - 627,390
+   * - Power (mW)
+     - 220.0
+     - 224.1
+     - 224.3
+   * - Failed checks
+     - structure, crossings, record
+     - electrical
+     - electrical
