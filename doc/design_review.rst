@@ -104,3 +104,68 @@ layout run that covers the finding. Bench runs are the ``+test=`` entries of
      - Medium
      - The carry-in is registered with the beat.
      - Bench run ``motion``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each
+was worked through the design as built, and the run that shows it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Test or run
+   * - R2-1
+     - A reset pin falls in mid-cycle, its synchronizer's output follows at once,
+       and some registers of the domain see the reset one edge before others,
+       which could leave state that nothing resets or split an AXI response.
+     - Medium
+     - Does not hold here. The synchronizer output feeds only synchronous resets of
+       its own domain and stays asserted for at least two edges after any
+       pulse, so every register is reset by the second edge. The other domain sees
+       only registered reset state (the pixel side's ``active`` flag, the
+       ``cfg_clk`` reset level). No timing check covers an assertion at an
+       arbitrary time.
+     - Bench runs ``resets_pix``, ``resets_cfg``, ``random_resets`` (zero-delay
+       only)
+   * - R2-2
+     - With no vertical blanking, the new frame's first row arrives while the last
+       row of the previous frame is flushed, and its clip flags are never stored.
+     - High
+     - Does not hold here. The flush reads each CLIP word before the new frame's
+       first row writes it, and the new row's flags are written as usual.
+     - Bench run ``bloom_edges`` (back-to-back frames, 1-row frames, no
+       blanking)
+   * - R2-3
+     - Software writes a new weight table after ``COMMIT`` clears but before the
+       frame's first beat reaches the lanes, and the frame merges with a mix.
+     - High
+     - Does not hold here. A start of frame copies all settings into pixel-side
+       registers, which only the next taking start of frame changes, and the lanes
+       load their pending table from that copy.
+     - Bench run ``settings`` (1-row frames, new weights written while the
+       previous frame's row is still in the row buffer)
+   * - R2-4
+     - After one domain's reset the lanes' pending weights differ from the
+       registers, and a later commit activates the wrong table.
+     - Medium
+     - Does not hold here. Every taking start of frame copies all 32 weights from
+       the registers and streams all of them into the lanes.
+     - Bench runs ``resets_pix`` (commit after ``pix_rst_n`` with unchanged
+       registers) and ``resets_cfg`` (commit after ``cfg_rst_n`` that writes no
+       weight)
+   * - R2-5
+     - A start of frame in mid-row flushes a row that mixes the pending row with
+       the words that the incomplete row has overwritten.
+     - High
+     - Does not hold here. Beat c of the incomplete row is written only after the
+       pending row's word c has been read, and the flush goes on from the first
+       word that no incoming beat has read. The specification states which beats
+       are emitted (the whole pending row) and that the incomplete row is dropped.
+     - Bench runs ``bloom_edges`` (a frame that ends on a partial row) and
+       ``random`` (framing errors)

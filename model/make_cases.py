@@ -656,6 +656,14 @@ def resets_cfg():
     case.read_counters()
     case.read_status()
 
+    # The weight registers are back at their defaults while the lanes still hold the old table, so a commit
+    # that writes no weight must bring the defaults to the lanes.
+    case.note("commit after the reset without writing the weights")
+    case.commit(frame_rows=2)
+    frame(case, [scene.natural_row(bright=0.04, motion=0.02) for _ in range(2)])
+    case.wait_output()
+    case.read_counters()
+
     case.note("access on the first cfg_clk edge after the release")
     for early in (False, True):
         for kind in ("read", "write"):
