@@ -10,7 +10,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 STAMP := scripts/stamp.sh
 comma := ,
 
-.PHONY: all cases model-test bench synth signoff ci early check-floorplan check-flow FORCE
+.PHONY: all cases model-test bench synth signoff ci early check-floorplan check-flow clock-report picture FORCE
 
 all: layout
 
@@ -76,15 +76,16 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
+	$(MAKE) clock-report
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
 	$(MAKE) xprop
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 # Full sign-off of both revisions, with the project's own checks
 signoff:
 	$(MAKE) layout
 	signoff run signoff/sbr.toml --out build/signoff/sbr
-	$(MAKE) check-floorplan check-flow scan-sim xprop
+	$(MAKE) check-floorplan check-flow clock-report scan-sim xprop
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
 	$(MAKE) eco
 	signoff run signoff/sbr_revb.toml --out build/signoff/sbr-revb
@@ -92,3 +93,8 @@ signoff:
 	$(MAKE) scan-sim SCAN_NETLIST=build/sbr_revb/final/sbr.v SCAN_SIM_DIR=build/sbr_revb/scan_sim
 	$(MAKE) equiv EQUIV_NETLIST=build/sbr_revb/final/sbr.v
 	$(MAKE) handoff
+
+# Skew, insertion delay and mean arrivals of the routed clock trees
+clock-report: $(SBR_BUILD)/final/sbr.odb
+	cd $(CURDIR) && $(PNR_RUN) flow/clock_report.tcl 2>&1 | grep '^clock report' | tee $(BUILD)/final/clock_report.txt
+	@grep -qx 'clock report: 4 passed, 0 failed' $(BUILD)/final/clock_report.txt

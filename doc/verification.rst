@@ -88,6 +88,10 @@ Each of the project's own checks was run once on a bad input and failed.
    * - Floorplan and scan targets
      - ``scripts/check_floorplan.py``
      - One north-row macro unflipped; revision A's pins judged as revision B's
+   * - Clock skew, insertion delay, mean arrivals
+     - ``make clock-report``
+     - The routed layout with the ``cfg_clk`` root delay bypassed: the mean
+       arrivals differed by 1.04 ns at ff
    * - Flow gate
      - ``scripts/check_flow.py``
      - A final-stage log without its unrouted-net count
