@@ -121,6 +121,26 @@ without fill, taps and decap cells.
      - 0
      -
      - ``revb-eco.rst``
+   * - S5
+     - ``1acc718``
+     - Whole sign-off, PASS
+     - +0.773
+     - 0
+     - +0.072
+     -
+     - 0
+     - 620,428
+     - ``reva-signoff.rst``
+   * - S6
+     - ``a6f272f``, revision B
+     - Whole sign-off, PASS
+     - +0.750
+     - 0
+     - +0.073
+     -
+     - 0
+     - 621,246
+     - ``reva-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

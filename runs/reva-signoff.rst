@@ -1,5 +1,5 @@
-Sign-off runs of revision A (S1 to S5) and revision B (S4, S6)
-================================================================
+Sign-off runs of both revisions (S1 to S6)
+==========================================
 
 S1: first whole run
 -------------------
@@ -84,3 +84,54 @@ the same three checks then passed (setup +0.773 ns, hold +0.072 ns).
      - structure, crossings, record
      - electrical
      - electrical
+
+S5 and S6: both revisions pass
+------------------------------
+
+Revision A on the layout of commit ``1acc718`` (run L4) and revision B on its ECO
+(commit ``a6f272f``, run E2), both whole and with ``--record``:
+
+::
+
+    SIGNOFF PASS sbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=6.2043e+05 power_mw=223.14 setup_slack_ns=0.77251 hold_slack_ns=0.071708
+    SIGNOFF PASS sbr-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... cell_area_um2=6.2125e+05 power_mw=223.22 setup_slack_ns=0.75033 hold_slack_ns=0.072978 eco_changed_cells_pct=0.98967
+
+The check lines of both runs are in ``excerpts/``. The ``record`` check wrote the
+figures to ``signoff.csv`` and compared nothing this time; later runs are held to
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (A)
+     - S6 (B)
+   * - Setup slack, func, ss (ns)
+     - +0.773
+     - +0.750
+   * - Hold slack, ss / ff (ns)
+     - +0.335 / +0.072
+     - +0.339 / +0.073
+   * - Setup slack, shift, ss (ns)
+     - +16.99
+     - +16.99
+   * - Clock skew (ns), latency (ns), pin slew at tt (ps)
+     - 0.322, 4.916, 147
+     - 0.322, 4.916, 147
+   * - Port skew (ns)
+     - 0.197
+     - 0.193
+   * - IR drop (% of 1.8 V), power (mW)
+     - 0.68, 223.1
+     - 0.68, 223.2
+   * - Placed cells, utilisation by sign-off's measure
+     - 57,292, 62.3%
+     - 57,233, 62.4%
+   * - ECO figures
+     -
+     - 292 added, 351 removed, 0 resized, 275 moved, 0.99%
+
+The clock pins' slew at the typical corner, 147 ps against a limit of 150 ps, has
+the least margin of any figure.
