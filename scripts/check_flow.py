@@ -36,6 +36,10 @@ final_log = f"{args.build}/final/log.txt"
 route_text = read(route_log)
 final_text = read(final_log)
 
+global_log = f"{args.build}/global_route/log.txt"
+overflow = int(last(r"Overflow: (\d+) tracks on", read(global_log), global_log))
+results.append(("overflow", overflow == 0, f"{overflow} tracks of global-route overflow before detailed routing"))
+
 violations = int(last(r"Number of violations = (\d+)\.", route_text, route_log))
 results.append(("router_drc", violations == 0, f"{violations} router violations"))
 
