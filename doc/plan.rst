@@ -141,9 +141,12 @@ registers at the west end, so ``cfg_clk`` would arrive about 2.8 ns early at the
 slow corner and every configuration path into the lanes would need hold repair.
 The clock tree stage measures one pair of each of two delay cells, chooses the
 count of each that brings both corners closest, and inserts them at the ``cfg_clk``
-root. In the current layout that is three ``clkdlybuf4s50`` cells and three
-``clkbuf_2``, and the mean arrivals then differ by 0.026 ns at ss and 0.076 ns at
-ff (flow estimate before routing).
+root. In the signed-off layout that is two ``clkdlybuf4s50`` cells and seven
+``clkbuf_2``, and after routing the mean arrivals differ by 0.044 ns at ss and
+0.007 ns at ff (sign-off run S5). The tree builder is bounded to 0.45 ns of skew
+and 0.2 ns of sink slew at ss. It builds the ``pix_clk`` tree itself from the
+west pin, not as the hand-built trunk and spine that the plan first described;
+the skew within ``pix_clk`` is 0.32 ns.
 
 Each reset enters a two-flop synchronizer, which alone has an asynchronous clear.
 Its output is a synchronous reset for the rest of its domain.
