@@ -182,12 +182,15 @@ synthesized cell area.
    * - South row
      - SHORT0 to SHORT5, upright, 90 um channels, centred
    * - Bands, north to south
-     - 30 um input strip, 397.5 um macro row, 258 um centre strip, 397.5 um
-       macro row, 120 um south strip with a 90 um output corridor
+     - 27 um input strip, 397.5 um macro row, 258 um centre strip, 397.5 um
+       macro row, 117 um south strip with an 85 um output corridor (79 um under
+       a hard blockage and two open repeater rows along its top)
 
 The north row fixes the width: seven macros, six channels and the two routing
 gaps beside LONG0 and LONG5, whose side pins face the core edge. Those gaps lie
-under hard placement blockages. The centre strip is the height that the lanes'
+under hard placement blockages. The macros' top edges sit 0.8 um above a multiple
+of 6.9 um, where the router reaches their pins cleanly, which moves the north row
+3 um up from the planned 30 um input strip. The centre strip is the height that the lanes'
 wiring along the die needs (at 200 um it overflowed in global routing).
 
 The output corridor runs along the whole south edge under a hard placement
