@@ -183,8 +183,8 @@ synthesized cell area.
      - SHORT0 to SHORT5, upright, 90 um channels, centred
    * - Bands, north to south
      - 27 um input strip, 397.5 um macro row, 258 um centre strip, 397.5 um
-       macro row, 117 um south strip with an 85 um output corridor (79 um under
-       a hard blockage and two open repeater rows along its top)
+       macro row, 117 um south strip with a 90 um output corridor (79 um under
+       a hard blockage between two open repeater rows on each side)
 
 The north row fixes the width: seven macros, six channels and the two routing
 gaps beside LONG0 and LONG5, whose side pins face the core edge. Those gaps lie
