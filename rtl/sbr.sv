@@ -69,37 +69,37 @@ module sbr
   logic         ev_frame_length;
 
   // Row buffer
-  logic         row_read_enable;
-  logic [7:0]   row_read_address;
-  logic [191:0] long_read_data;
-  logic [191:0] short_read_data;
-  logic         row_write_enable;
-  logic [7:0]   row_write_address;
-  logic [191:0] long_write_data;
-  logic [191:0] short_write_data;
-  logic         clip_read_enable;
-  logic [7:0]   clip_read_address;
-  logic [7:0]   clip_read_data;
-  logic         clip_write_enable;
-  logic [7:0]   clip_write_address;
-  logic [7:0]   clip_write_data;
+  logic                     row_read_enable;
+  logic [BEAT_BITS-1:0]     row_read_address;
+  logic [EXPOSURE_BITS-1:0] long_read_data;
+  logic [EXPOSURE_BITS-1:0] short_read_data;
+  logic                     row_write_enable;
+  logic [BEAT_BITS-1:0]     row_write_address;
+  logic [EXPOSURE_BITS-1:0] long_write_data;
+  logic [EXPOSURE_BITS-1:0] short_write_data;
+  logic                     clip_read_enable;
+  logic [BEAT_BITS-1:0]     clip_read_address;
+  logic [CLIP_BITS-1:0]     clip_read_data;
+  logic                     clip_write_enable;
+  logic [BEAT_BITS-1:0]     clip_write_address;
+  logic [CLIP_BITS-1:0]     clip_write_data;
 
   // Issue to the lanes
-  logic         issue_valid;
-  logic         issue_sof;
-  logic         issue_sor;
-  logic         issue_eof;
-  logic [5:0]   win_above;
-  logic [5:0]   win_row;
-  logic [5:0]   win_below;
-  logic [3:0]   bloom;
-  logic [11:0]  set_clip_level;
-  logic [15:0]  set_ratio;
-  logic [17:0]  set_motion_low;
-  logic [17:0]  set_motion_high;
-  logic         wt_we;
-  logic [4:0]   wt_addr;
-  logic [7:0]   wt_data;
+  logic             issue_valid;
+  logic             issue_sof;
+  logic             issue_sor;
+  logic             issue_eof;
+  logic [LANES+1:0] win_above;
+  logic [LANES+1:0] win_row;
+  logic [LANES+1:0] win_below;
+  logic [LANES-1:0] bloom;
+  logic [11:0]      set_clip_level;
+  logic [15:0]      set_ratio;
+  logic [17:0]      set_motion_low;
+  logic [17:0]      set_motion_high;
+  logic             wt_we;
+  logic [4:0]       wt_addr;
+  logic [7:0]       wt_data;
 
   // Lanes
   logic [LANES-1:0] lane_ctx_valid;
@@ -121,6 +121,8 @@ module sbr
   logic         st_eof;
   logic [2:0]   st_repaired;
   logic [2:0]   st_motion;
+  logic [2:0]   beat_repaired;
+  logic [2:0]   beat_motion;
 
   // Reset synchronizers
   sbr_reset_sync u_pix_reset_sync (
@@ -227,6 +229,7 @@ module sbr
   // Row buffers
   sbr_row_buffer u_row_buffer (
     .clk                (pix_clk),
+    .rst                (pix_rst),
     .row_read_enable    (row_read_enable),
     .row_read_address   (row_read_address),
     .long_read_data     (long_read_data),
@@ -329,15 +332,18 @@ module sbr
     end
   end
 
+  always_comb begin
+    beat_repaired = 3'd0;
+    beat_motion = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_repaired = beat_repaired + 3'(lane_out_pixel[lane][65:64] != 2'd0);
+      beat_motion = beat_motion + 3'(lane_out_pixel[lane][67]);
+    end
+  end
+
   always_ff @(posedge pix_clk) begin
-    st_repaired <= 3'(lane_out_pixel[0][65:64] != 2'd0)
-                 + 3'(lane_out_pixel[1][65:64] != 2'd0)
-                 + 3'(lane_out_pixel[2][65:64] != 2'd0)
-                 + 3'(lane_out_pixel[3][65:64] != 2'd0);
-    st_motion <= 3'(lane_out_pixel[0][67])
-               + 3'(lane_out_pixel[1][67])
-               + 3'(lane_out_pixel[2][67])
-               + 3'(lane_out_pixel[3][67]);
+    st_repaired <= beat_repaired;
+    st_motion <= beat_motion;
   end
 
   assign scan_out = '0;

@@ -4,132 +4,134 @@
 // Then the row above is read at its column, and the held beat is written two cycles after that read. The
 // clip flags of the incoming beat, together with the CLIP word read on its arrival, give the bloom window of
 // the beat issued in the same step, so every beat enters the lanes with its whole 3x3 window known.
-module sbr_input (
-  input  logic         clk,
-  input  logic         rst,
+module sbr_input
+  import sbr_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst,
 
   // Pixel input pins
-  input  logic         pix_in_valid,
-  input  logic         pix_in_sof,
-  input  logic         pix_in_sor,
-  input  logic [383:0] pix_in_data,
+  input  logic                           pix_in_valid,
+  input  logic                           pix_in_sof,
+  input  logic                           pix_in_sor,
+  input  logic [PIXEL_IN_BITS*LANES-1:0] pix_in_data,
 
   // Frame settings
-  input  logic         fs_loaded,
-  input  logic [11:0]  fs_clip_level,
-  input  logic [15:0]  fs_ratio,
-  input  logic [17:0]  fs_motion_low,
-  input  logic [17:0]  fs_motion_high,
-  input  logic [10:0]  fs_frame_rows,
-  input  logic [255:0] fs_weight,
-  output logic         sof_taken,
+  input  logic                           fs_loaded,
+  input  logic [11:0]                    fs_clip_level,
+  input  logic [15:0]                    fs_ratio,
+  input  logic [17:0]                    fs_motion_low,
+  input  logic [17:0]                    fs_motion_high,
+  input  logic [10:0]                    fs_frame_rows,
+  input  logic [255:0]                   fs_weight,
+  output logic                           sof_taken,
 
   // Sticky error events
-  output logic         ev_no_sof,
-  output logic         ev_row_length,
-  output logic         ev_frame_length,
+  output logic                           ev_no_sof,
+  output logic                           ev_row_length,
+  output logic                           ev_frame_length,
 
   // Row buffer
-  output logic         row_read_enable,
-  output logic [7:0]   row_read_address,
-  output logic         row_write_enable,
-  output logic [7:0]   row_write_address,
-  output logic [191:0] long_write_data,
-  output logic [191:0] short_write_data,
-  output logic         clip_read_enable,
-  output logic [7:0]   clip_read_address,
-  input  logic [7:0]   clip_read_data,
-  output logic         clip_write_enable,
-  output logic [7:0]   clip_write_address,
-  output logic [7:0]   clip_write_data,
+  output logic                           row_read_enable,
+  output logic [BEAT_BITS-1:0]           row_read_address,
+  output logic                           row_write_enable,
+  output logic [BEAT_BITS-1:0]           row_write_address,
+  output logic [EXPOSURE_BITS-1:0]       long_write_data,
+  output logic [EXPOSURE_BITS-1:0]       short_write_data,
+  output logic                           clip_read_enable,
+  output logic [BEAT_BITS-1:0]           clip_read_address,
+  input  logic [CLIP_BITS-1:0]           clip_read_data,
+  output logic                           clip_write_enable,
+  output logic [BEAT_BITS-1:0]           clip_write_address,
+  output logic [CLIP_BITS-1:0]           clip_write_data,
 
   // Issue to the lanes and the row context, with the row buffer's read data
-  output logic         issue_valid,
-  output logic         issue_sof,
-  output logic         issue_sor,
-  output logic         issue_eof,
-  output logic [5:0]   win_above,
-  output logic [5:0]   win_row,
-  output logic [5:0]   win_below,
-  output logic [11:0]  set_clip_level,
-  output logic [15:0]  set_ratio,
-  output logic [17:0]  set_motion_low,
-  output logic [17:0]  set_motion_high,
-  output logic         wt_we,
-  output logic [4:0]   wt_addr,
-  output logic [7:0]   wt_data,
-  input  logic [3:0]   sof_in_flight
+  output logic                           issue_valid,
+  output logic                           issue_sof,
+  output logic                           issue_sor,
+  output logic                           issue_eof,
+  output logic [LANES+1:0]               win_above,
+  output logic [LANES+1:0]               win_row,
+  output logic [LANES+1:0]               win_below,
+  output logic [11:0]                    set_clip_level,
+  output logic [15:0]                    set_ratio,
+  output logic [17:0]                    set_motion_low,
+  output logic [17:0]                    set_motion_high,
+  output logic                           wt_we,
+  output logic [4:0]                     wt_addr,
+  output logic [7:0]                     wt_data,
+  input  logic [LANES-1:0]               sof_in_flight
 );
 
   // Input registers
-  logic         input_valid;
-  logic         input_load;
-  logic         input_sof;
-  logic         input_sor;
-  logic [383:0] input_data;
-  logic         input_blocked;
-  logic         beat_valid;
+  logic                           input_valid;
+  logic                           input_load;
+  logic                           input_sof;
+  logic                           input_sor;
+  logic [PIXEL_IN_BITS*LANES-1:0] input_data;
+  logic                           input_blocked;
+  logic                           beat_valid;
 
   // Beat data: hold register and write pipeline
-  logic [191:0] hold_long;
-  logic [191:0] hold_short;
-  logic [191:0] write_long_0;
-  logic [191:0] write_short_0;
-  logic [191:0] write_long_1;
-  logic [191:0] write_short_1;
+  logic [EXPOSURE_BITS-1:0]       hold_long;
+  logic [EXPOSURE_BITS-1:0]       hold_short;
+  logic [EXPOSURE_BITS-1:0]       write_long_0;
+  logic [EXPOSURE_BITS-1:0]       write_short_0;
+  logic [EXPOSURE_BITS-1:0]       write_long_1;
+  logic [EXPOSURE_BITS-1:0]       write_short_1;
 
   // Steps from the sequencer
-  logic         row0_complete;
-  logic         clip_read_below_0;
-  logic         incoming_enable_0;
-  logic [7:0]   incoming_column_0;
-  logic         incoming_first_row_0;
-  logic         write_enable_0;
-  logic [7:0]   write_address_0;
-  logic         issue_enable_0;
-  logic         issue_sof_0;
-  logic         issue_sor_0;
-  logic         issue_eof_0;
-  logic         issue_last_column_0;
+  logic                           row0_complete;
+  logic                           clip_read_below_0;
+  logic                           incoming_enable_0;
+  logic [BEAT_BITS-1:0]           incoming_column_0;
+  logic                           incoming_first_row_0;
+  logic                           write_enable_0;
+  logic [BEAT_BITS-1:0]           write_address_0;
+  logic                           issue_enable_0;
+  logic                           issue_sof_0;
+  logic                           issue_sor_0;
+  logic                           issue_eof_0;
+  logic                           issue_last_column_0;
 
   // Step, one cycle on
-  logic         clip_read_enable_1;
-  logic         clip_read_below_1;
-  logic         incoming_enable_1;
-  logic [7:0]   incoming_column_1;
-  logic         incoming_first_row_1;
-  logic         write_enable_1;
-  logic [7:0]   write_address_1;
-  logic         issue_enable_1;
-  logic         issue_sof_1;
-  logic         issue_sor_1;
-  logic         issue_eof_1;
-  logic         issue_last_column_1;
+  logic                           clip_read_enable_1;
+  logic                           clip_read_below_1;
+  logic                           incoming_enable_1;
+  logic [BEAT_BITS-1:0]           incoming_column_1;
+  logic                           incoming_first_row_1;
+  logic                           write_enable_1;
+  logic [BEAT_BITS-1:0]           write_address_1;
+  logic                           issue_enable_1;
+  logic                           issue_sof_1;
+  logic                           issue_sor_1;
+  logic                           issue_eof_1;
+  logic                           issue_last_column_1;
 
   // Step, two cycles on, when the read data is captured
-  logic         clip_read_enable_2;
-  logic         clip_read_below_2;
-  logic         incoming_enable_2;
-  logic [7:0]   incoming_column_2;
-  logic         incoming_first_row_2;
-  logic         issue_last_column_2;
+  logic                           clip_read_enable_2;
+  logic                           clip_read_below_2;
+  logic                           incoming_enable_2;
+  logic [BEAT_BITS-1:0]           incoming_column_2;
+  logic                           incoming_first_row_2;
+  logic                           issue_last_column_2;
 
   // Clip flags of the incoming beat
-  logic [15:0]  level_high_greater;
-  logic [15:0]  level_high_equal;
-  logic [15:0]  level_low_reached;
-  logic [3:0]   incoming_clipped;
+  logic [4*LANES-1:0]             level_high_greater;
+  logic [4*LANES-1:0]             level_high_equal;
+  logic [4*LANES-1:0]             level_low_reached;
+  logic [LANES-1:0]               incoming_clipped;
 
   // Bloom window columns
-  logic [3:0]   new_below;
-  logic [3:0]   new_row;
-  logic [3:0]   new_above;
-  logic [3:0]   middle_below;
-  logic [3:0]   middle_row;
-  logic [3:0]   middle_above;
-  logic         left_below;
-  logic         left_row;
-  logic         left_above;
+  logic [LANES-1:0]               new_below;
+  logic [LANES-1:0]               new_row;
+  logic [LANES-1:0]               new_above;
+  logic [LANES-1:0]               middle_below;
+  logic [LANES-1:0]               middle_row;
+  logic [LANES-1:0]               middle_above;
+  logic                           left_below;
+  logic                           left_row;
+  logic                           left_above;
 
   // Input registers
   // The pins go straight into flops. The reset is applied one register later, through input_blocked, so
@@ -183,7 +185,7 @@ module sbr_input (
   // Pixel p's long samples go to bits 48p+47:48p of the long word, its short samples likewise.
   always_ff @(posedge clk) begin
     if (input_load) begin
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < LANES; p++) begin
         hold_long[48 * p +: 48] <= input_data[96 * p +: 48];
         hold_short[48 * p +: 48] <= input_data[96 * p + 48 +: 48];
       end
@@ -253,7 +255,7 @@ module sbr_input (
   // The level is compared in two halves over two cycles, because the frame settings come from far away and
   // take the new level on the same edge that loads a start of frame into the hold register.
   always_ff @(posedge clk) begin
-    for (int sample = 0; sample < 16; sample++) begin
+    for (int sample = 0; sample < 4 * LANES; sample++) begin
       level_high_greater[sample] <= hold_long[12 * sample + 6 +: 6] > fs_clip_level[11:6];
       level_high_equal[sample] <= hold_long[12 * sample + 6 +: 6] == fs_clip_level[11:6];
       level_low_reached[sample] <= hold_long[12 * sample +: 6] >= fs_clip_level[5:0];
@@ -261,7 +263,7 @@ module sbr_input (
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < LANES; p++) begin
       incoming_clipped[p] <= |(level_high_greater[4 * p +: 4]
                                | (level_high_equal[4 * p +: 4] & level_low_reached[4 * p +: 4]));
     end
@@ -270,15 +272,15 @@ module sbr_input (
   // Bloom window
   // The newest column is the CLIP word just captured with the incoming beat's flags as the row below; a
   // flush has no row below. The two older columns are kept here, and the window is masked at both row ends.
-  assign new_below = clip_read_below_2 ? incoming_clipped : 4'b0000;
-  assign new_row = clip_read_data[3:0];
-  assign new_above = clip_read_data[7:4];
+  assign new_below = clip_read_below_2 ? incoming_clipped : '0;
+  assign new_row = clip_read_data[LANES-1:0];
+  assign new_above = clip_read_data[2*LANES-1:LANES];
 
   always_ff @(posedge clk) begin
     if (clip_read_enable_2) begin
-      left_below <= middle_below[3];
-      left_row <= middle_row[3];
-      left_above <= middle_above[3];
+      left_below <= middle_below[LANES-1];
+      left_row <= middle_row[LANES-1];
+      left_above <= middle_above[LANES-1];
       middle_below <= new_below;
       middle_row <= new_row;
       middle_above <= new_above;
@@ -301,7 +303,7 @@ module sbr_input (
 
   always_ff @(posedge clk) begin
     clip_write_address <= incoming_column_2;
-    clip_write_data <= {incoming_first_row_2 ? 4'b0000 : clip_read_data[3:0], incoming_clipped};
+    clip_write_data <= {incoming_first_row_2 ? LANES'(0) : clip_read_data[LANES-1:0], incoming_clipped};
   end
 
   // Settings and weight table

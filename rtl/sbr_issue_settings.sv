@@ -5,32 +5,34 @@
 // table is written into the lanes' pending tables after its start of frame, but only once the previous
 // frame's first beat has passed every lane's lookup stage. A frame's first beat is issued at least 256 cycles
 // after its start of frame, and the stream needs about 60 at most, so the stream is always complete by then.
-module sbr_issue_settings (
-  input  logic         clk,
-  input  logic         rst,
+module sbr_issue_settings
+  import sbr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
 
   // Frame settings
-  input  logic         sof_taken,
-  input  logic         fs_loaded,
-  input  logic [11:0]  fs_clip_level,
-  input  logic [15:0]  fs_ratio,
-  input  logic [17:0]  fs_motion_low,
-  input  logic [17:0]  fs_motion_high,
-  input  logic [255:0] fs_weight,
+  input  logic             sof_taken,
+  input  logic             fs_loaded,
+  input  logic [11:0]      fs_clip_level,
+  input  logic [15:0]      fs_ratio,
+  input  logic [17:0]      fs_motion_low,
+  input  logic [17:0]      fs_motion_high,
+  input  logic [255:0]     fs_weight,
 
   // Frame progress
-  input  logic         row0_complete,
-  input  logic         first_issue,
-  input  logic [3:0]   sof_in_flight,
+  input  logic             row0_complete,
+  input  logic             first_issue,
+  input  logic [LANES-1:0] sof_in_flight,
 
   // Lanes
-  output logic [11:0]  set_clip_level,
-  output logic [15:0]  set_ratio,
-  output logic [17:0]  set_motion_low,
-  output logic [17:0]  set_motion_high,
-  output logic         wt_we,
-  output logic [4:0]   wt_addr,
-  output logic [7:0]   wt_data
+  output logic [11:0]      set_clip_level,
+  output logic [15:0]      set_ratio,
+  output logic [17:0]      set_motion_low,
+  output logic [17:0]      set_motion_high,
+  output logic             wt_we,
+  output logic [4:0]       wt_addr,
+  output logic [7:0]       wt_data
 );
 
   localparam logic [11:0] CLIP_LEVEL_RESET = 12'd4095;

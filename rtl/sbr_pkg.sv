@@ -1,7 +1,13 @@
 // Sizes shared by every unit
+
+// Lane count, 4 unless the build defines SBR_LANES (2 is the only other size)
+`ifndef SBR_LANES
+`define SBR_LANES 4
+`endif
+
 package sbr_pkg;
 
-  parameter int LANES = 4;
+  parameter int LANES = `SBR_LANES;
 
   parameter int SAMPLE_BITS = 12;
   parameter int OUT_BITS = 16;
@@ -11,6 +17,9 @@ package sbr_pkg;
   parameter int ROW_BEATS = 1024 / LANES;
   parameter int BEAT_BITS = $clog2(ROW_BEATS);
   parameter int ROW_BITS = 11;
+
+  parameter int EXPOSURE_BITS = 48 * LANES;
+  parameter int CLIP_BITS = 2 * LANES;
 
   parameter int SCAN_CHAINS = 8;
 

@@ -10,7 +10,8 @@ module sbr_sram #(
 
   input  logic             write_enable,
   input  logic [7:0]       write_address,
-  input  logic [WIDTH-1:0] write_data
+  input  logic [WIDTH-1:0] write_data,
+  input  logic [3:0]       write_mask
 );
 
   logic [31:0] macro_write_data;
@@ -26,7 +27,7 @@ module sbr_sram #(
     .clk0   (clk),
     .csb0   (~write_enable),
     .web0   (1'b0),
-    .wmask0 (4'b1111),
+    .wmask0 (write_mask),
     .addr0  (write_address),
     .din0   (macro_write_data),
     .dout0  (macro_port0_data),
