@@ -29,7 +29,16 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {pix_rst_n cfg_rst_n}
 
-read_rtl -top sbr {*}$sources
+# Lane count and module borders, when make asks for them through the environment
+set defines {}
+if {[info exists ::env(SBR_LANES)]} {
+  lappend defines -define SBR_LANES=$::env(SBR_LANES)
+}
+if {[info exists ::env(SBR_KEEP_MODULES)]} {
+  set_keep_hierarchy -all
+}
+
+read_rtl -top sbr {*}$defines {*}$sources
 link_design sbr
 
 # The SDC sources the sign-off helper for port budgets
