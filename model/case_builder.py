@@ -43,15 +43,16 @@ class CaseError(Exception):
 
 
 class Case:
-    def __init__(self, name, title):
+    def __init__(self, name, title, lanes=m.LANES):
         self.name = name
         self.title = title
+        self.lanes = lanes
         self.script = []
         self.notes = {}
         self.pix = []
         self.axi = []
         self.exp = []
-        self.models = [m.Sbr()]
+        self.models = [m.Sbr(lanes)]
         self.models[0].pix_in_reset = True
         self.flushed = 0
         self.out_to_exp = []
@@ -440,7 +441,7 @@ class Case:
         index_map = {}
         index = 0
         total = len(self.exp)
-        row_beats = m.BEATS_PER_ROW
+        row_beats = m.COLUMNS // self.lanes
         while index < total:
             control = self.exp[index][0]
             copies = 0
@@ -498,7 +499,7 @@ class Case:
         with open(path + ".pix", "w") as handle:
             handle.write(HEADER_LINE + "\n")
             for sof, sor, data in self.pix:
-                handle.write(f"{int(sof) | int(sor) << 1:01x}{data:096x}\n")
+                handle.write(f"{int(sof) | int(sor) << 1:01x}{data:0{24 * self.lanes}x}\n")
         with open(path + ".axi", "w") as handle:
             handle.write(HEADER_LINE + "\n")
             for record in self.axi:
@@ -506,7 +507,7 @@ class Case:
         with open(path + ".exp", "w") as handle:
             handle.write(HEADER_LINE + "\n")
             for control, data in records:
-                handle.write(f"{control:012x}{data:068x}\n")
+                handle.write(f"{control:012x}{data:0{17 * self.lanes}x}\n")
         return dict(name=self.name, beats=len(self.pix), axi=len(self.axi),
                     expected=len(records), slots=self.slots)
 

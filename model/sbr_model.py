@@ -10,6 +10,7 @@ stream must return.
 from dataclasses import dataclass, replace
 
 LANES = 4
+LANE_COUNTS = (2, 4)
 COLUMNS = 1024
 BEATS_PER_ROW = COLUMNS // LANES
 SAMPLE_MASK = 0xFFF
@@ -100,16 +101,16 @@ def unpack_pixel(word):
 
 
 def pack_beat(pixels):
-    """pixels: LANES tuples (long, short)"""
+    """pixels: one (long, short) tuple a lane"""
     beat = 0
     for lane, (long, short) in enumerate(pixels):
         beat |= pack_pixel(long, short) << (IN_PIXEL_BITS * lane)
     return beat
 
 
-def unpack_beat(beat):
+def unpack_beat(beat, lanes=LANES):
     mask = (1 << IN_PIXEL_BITS) - 1
-    return [unpack_pixel((beat >> (IN_PIXEL_BITS * lane)) & mask) for lane in range(LANES)]
+    return [unpack_pixel((beat >> (IN_PIXEL_BITS * lane)) & mask) for lane in range(lanes)]
 
 
 def pack_output_pixel(samples, code, bloom, motion):
@@ -177,16 +178,16 @@ def repair_pixel(long, short, settings):
                        distance > settings.motion_high, distance > settings.motion_low)
 
 
-def row_clip_flags(beats, clip_level):
+def row_clip_flags(beats, clip_level, lanes=LANES):
     """Clip flags of the received columns of a row, COLUMNS long; missing columns are False."""
     flags = [False] * COLUMNS
     for c, beat in enumerate(beats):
-        for lane, (long, _) in enumerate(unpack_beat(beat)):
-            flags[LANES * c + lane] = any(x >= clip_level for x in long)
+        for lane, (long, _) in enumerate(unpack_beat(beat, lanes)):
+            flags[lanes * c + lane] = any(x >= clip_level for x in long)
     return flags
 
 
-def repair_row(beats, above, below, settings):
+def repair_row(beats, above, below, settings, lanes=LANES):
     """Repair one full row. above and below are clip flag lists or None.
 
     Returns the output beats, the count of pixels with code above 0 and the
@@ -194,7 +195,7 @@ def repair_row(beats, above, below, settings):
     """
     results = []
     for beat in beats:
-        for long, short in unpack_beat(beat):
+        for long, short in unpack_beat(beat, lanes):
             results.append(repair_pixel(long, short, settings))
     assert len(results) == COLUMNS
     clip = [r.clipped for r in results]
@@ -222,25 +223,25 @@ def repair_row(beats, above, below, settings):
 
     out = []
     mask = (1 << OUT_PIXEL_BITS) - 1
-    for c in range(BEATS_PER_ROW):
+    for c in range(COLUMNS // lanes):
         beat = 0
-        for lane in range(LANES):
-            beat |= (words[LANES * c + lane] & mask) << (OUT_PIXEL_BITS * lane)
+        for lane in range(lanes):
+            beat |= (words[lanes * c + lane] & mask) << (OUT_PIXEL_BITS * lane)
         out.append(beat)
     return out, clip_count, motion_count
 
 
-def repair_frame(rows, partial, settings):
-    """rows: complete rows (lists of 256 beats); partial: beats of the incomplete
-    row that ended the frame, or None. Returns (output rows, clips, motions)."""
+def repair_frame(rows, partial, settings, lanes=LANES):
+    """rows: complete rows (lists of COLUMNS / lanes beats); partial: beats of the
+    incomplete row that ended the frame, or None. Returns (output rows, clips, motions)."""
     # Full-size frames repeat rows, so identical rows share one evaluation
     keys = [tuple(r) for r in rows]
     flag_cache = {}
     for key in keys:
         if key not in flag_cache:
-            flag_cache[key] = tuple(row_clip_flags(key, settings.clip_level))
+            flag_cache[key] = tuple(row_clip_flags(key, settings.clip_level, lanes))
     flags = [flag_cache[key] for key in keys]
-    tail = tuple(row_clip_flags(partial, settings.clip_level)) if partial else None
+    tail = tuple(row_clip_flags(partial, settings.clip_level, lanes)) if partial else None
     row_cache = {}
     out_rows = []
     clips = motions = 0
@@ -248,7 +249,7 @@ def repair_frame(rows, partial, settings):
         above = flags[r - 1] if r > 0 else None
         below = flags[r + 1] if r + 1 < len(rows) else tail
         if (key, above, below) not in row_cache:
-            row_cache[key, above, below] = repair_row(list(key), above, below, settings)
+            row_cache[key, above, below] = repair_row(list(key), above, below, settings, lanes)
         beats, c, m = row_cache[key, above, below]
         out_rows.append(beats)
         clips += c
@@ -276,9 +277,12 @@ class FinishedFrame:
 
 
 class Sbr:
-    """Event-order model of the unit at LANES = 4."""
+    """Event-order model of the unit at 2 or 4 lanes."""
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        assert lanes in LANE_COUNTS
+        self.lanes = lanes
+        self.beats_per_row = COLUMNS // lanes
         self.out = []
         self.finished = []
         self.frame_serial = 0
@@ -369,7 +373,7 @@ class Sbr:
             if self.state == "open":
                 self.status |= FRAME_LENGTH
                 partial = None
-                if 0 < len(self.current) < BEATS_PER_ROW:
+                if 0 < len(self.current) < self.beats_per_row:
                     self.status |= ROW_LENGTH
                     partial = self.current
                 self._close(partial)
@@ -399,7 +403,7 @@ class Sbr:
             return
 
         # open frame
-        full = len(self.current) == BEATS_PER_ROW
+        full = len(self.current) == self.beats_per_row
         if sor:
             if full:
                 self.current = [data]
@@ -412,7 +416,7 @@ class Sbr:
             self.status |= ROW_LENGTH
             return
         self.current.append(data)
-        if len(self.current) == BEATS_PER_ROW:
+        if len(self.current) == self.beats_per_row:
             self.rows.append(self.current)
             if len(self.rows) == self.frame_settings.frame_rows:
                 self._close(None)
@@ -421,7 +425,7 @@ class Sbr:
     def end_by_reset(self):
         """Output a reset would cut: the frame as if it had ended early here."""
         if self.state == "open":
-            partial = self.current if 0 < len(self.current) < BEATS_PER_ROW else None
+            partial = self.current if 0 < len(self.current) < self.beats_per_row else None
             self._close(partial, count=False)
 
     def _close(self, partial, count=True):
@@ -430,7 +434,7 @@ class Sbr:
         self.current = []
         if not rows:
             return
-        out_rows, clips, motions = repair_frame(rows, partial, self.frame_settings)
+        out_rows, clips, motions = repair_frame(rows, partial, self.frame_settings, self.lanes)
         serial = self.frame_serial
         self.frame_serial += 1
         for r, beats in enumerate(out_rows):

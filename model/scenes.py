@@ -9,10 +9,10 @@ def clamp12(value):
     return min(4095, max(0, int(round(value))))
 
 
-def pack_row(pixels):
-    """1,024 (long, short) pairs to 256 beats."""
+def pack_row(pixels, lanes=m.LANES):
+    """1,024 (long, short) pairs to 1,024 / lanes beats."""
     assert len(pixels) == m.COLUMNS
-    return [m.pack_beat(pixels[m.LANES * c:m.LANES * c + m.LANES]) for c in range(m.BEATS_PER_ROW)]
+    return [m.pack_beat(pixels[lanes * c:lanes * c + lanes]) for c in range(m.COLUMNS // lanes)]
 
 
 def correlation(base, amplitude, phase):

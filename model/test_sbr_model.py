@@ -243,5 +243,73 @@ class Counters(unittest.TestCase):
         self.assertEqual(unit.read(m.MOTION_COUNT), (m.OKAY, 0x100000))
         self.assertEqual(len(unit.out), 1024 * 256)
 
+class TwoLanes(unittest.TestCase):
+    def columns(self, beats, lanes):
+        """Output pixels of a row in column order."""
+        mask = (1 << m.OUT_PIXEL_BITS) - 1
+        return [(beat >> (m.OUT_PIXEL_BITS * lane)) & mask for beat in beats for lane in range(lanes)]
+
+    def test_bloom_across_beats(self):
+        # Column 2 clipped in the row above: columns 1, 2 and 3 bloom, which are lane 1 of
+        # beat 0 and lanes 0 and 1 of beat 1
+        above = [False] * m.COLUMNS
+        above[2] = True
+        row = [m.pack_beat([([1000] * 4, [62] * 4)] * 2)] * 512
+        out, _, _ = m.repair_row(row, above, None, settings(), lanes=2)
+        self.assertEqual(len(out), 512)
+        blooms = [m.unpack_output_pixel(out[x // 2] >> (68 * (x % 2)))[2] for x in range(6)]
+        self.assertEqual(blooms, [0, 1, 1, 1, 0, 0])
+
+    def test_same_frame_at_both_lane_counts(self):
+        # A pixel per column that differs from its neighbours, some clipped, some moving
+        pixels = []
+        for x in range(m.COLUMNS):
+            long = [(x * 37 + 400 * k) % 3000 + 500 for k in range(4)]
+            if x % 97 == 5:
+                long[x % 4] = 4095
+            if x % 211 == 7:
+                long = [4095, 4095, 200, 300]
+            short = [value // 16 + (x % 5) * 3 for value in long]
+            pixels.append((long, short))
+        units = {}
+        for lanes in (4, 2):
+            unit = m.Sbr(lanes)
+            unit.write(m.FRAME_ROWS, 3)
+            unit.write(m.CLIP_LEVEL, 4000)
+            unit.write(m.MOTION_LOW, 40)
+            unit.write(m.CONTROL, 1)
+            for row in range(3):
+                shifted = pixels[5 * row:] + pixels[:5 * row]
+                beats = [m.pack_beat(shifted[lanes * c:lanes * c + lanes])
+                         for c in range(m.COLUMNS // lanes)]
+                for c, data in enumerate(beats):
+                    unit.beat(row == 0 and c == 0, c == 0, data)
+            units[lanes] = unit
+        four, two = units[4], units[2]
+        self.assertEqual(len(four.out), 3 * 256)
+        self.assertEqual(len(two.out), 3 * 512)
+        self.assertEqual([b.sor for b in two.out].count(True), 3)
+        self.assertTrue(two.out[0].sof and two.out[512].sor and not two.out[512].sof)
+        for row in range(3):
+            self.assertEqual(self.columns([b.data for b in four.out[256 * row:256 * row + 256]], 4),
+                             self.columns([b.data for b in two.out[512 * row:512 * row + 512]], 2))
+        for address in (m.CLIP_COUNT, m.MOTION_COUNT, m.FRAME_COUNT, m.STATUS):
+            self.assertEqual(four.read(address), two.read(address))
+        self.assertGreater(two.read(m.CLIP_COUNT)[1], 0)
+
+    def test_row_length_counts_beats_of_two_pixels(self):
+        unit = m.Sbr(2)
+        unit.write(m.FRAME_ROWS, 2)
+        unit.write(m.CONTROL, 1)
+        row = [m.pack_beat([([1000] * 4, [62] * 4)] * 2)] * 512
+        for c, data in enumerate(row):
+            unit.beat(c == 0, c == 0, data)
+        for c, data in enumerate(row[:300]):
+            unit.beat(False, c == 0, data)
+        unit.beat(True, True, 0)
+        self.assertEqual(unit.read(m.STATUS), (m.OKAY, m.ROW_LENGTH | m.FRAME_LENGTH))
+        self.assertEqual(len(unit.out), 512)
+
+
 if __name__ == "__main__":
     unittest.main()
