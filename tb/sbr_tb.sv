@@ -3,12 +3,15 @@
 
 module sbr_tb;
 
+  localparam int Lanes = sbr_pkg::LANES;
   localparam int ScriptDepth = 32768;
-  localparam int PixelDepth = 32768;
+  localparam int PixelDepth = 131072 / Lanes;
   localparam int AxiDepth = 2048;
-  localparam int ExpectDepth = 32768;
+  localparam int ExpectDepth = 131072 / Lanes;
   localparam int MaxMessages = 40;
-  localparam int RowBeats = 256;
+  localparam int RowBeats = 1024 / Lanes;
+  localparam int InBits = 96 * Lanes;
+  localparam int OutBits = 68 * Lanes;
 
   localparam logic [7:0] OpEnd = 8'h00;
   localparam logic [7:0] OpBeats = 8'h01;
@@ -44,11 +47,11 @@ module sbr_tb;
   logic pix_in_valid;
   logic pix_in_sof;
   logic pix_in_sor;
-  logic [383:0] pix_in_data;
+  logic [InBits-1:0] pix_in_data;
   logic rep_out_valid;
   logic rep_out_sof;
   logic rep_out_sor;
-  logic [271:0] rep_out_data;
+  logic [OutBits-1:0] rep_out_data;
   logic s_axi_awvalid;
   logic s_axi_awready;
   logic [11:0] s_axi_awaddr;
@@ -105,9 +108,9 @@ module sbr_tb;
 
   // Case memories
   logic [63:0] script_mem[ScriptDepth];
-  logic [387:0] pixel_mem[PixelDepth];
+  logic [InBits+3:0] pixel_mem[PixelDepth];
   logic [255:0] axi_mem[AxiDepth];
-  logic [319:0] expect_mem[ExpectDepth];
+  logic [OutBits+47:0] expect_mem[ExpectDepth];
 
   // Clocks: cfg_clk rises with every second rising edge of pix_clk
   initial begin : clocks
@@ -171,7 +174,7 @@ module sbr_tb;
   bit sof_due;
   int row_repeat_start;
   int row_repeats_left;
-  logic [271:0] held_data;
+  logic [OutBits-1:0] held_data;
 
   // Decisions taken from read values or from the output
   bit var_known[256];
@@ -238,30 +241,30 @@ module sbr_tb;
 
   // Expected record fields
   function automatic logic [47:0] control_of(input int index);
-    return expect_mem[index][319:272];
+    return expect_mem[index][OutBits+:48];
   endfunction
 
   function automatic int repeats_of(input int index);
-    return int'(expect_mem[index][319:304]);
+    return int'(expect_mem[index][OutBits+32+:16]);
   endfunction
 
   function automatic int segment_of(input int index);
-    return int'(expect_mem[index][303:296]);
+    return int'(expect_mem[index][OutBits+24+:8]);
   endfunction
 
   function automatic int var_of(input int index);
-    return int'(expect_mem[index][287:280]);
+    return int'(expect_mem[index][OutBits+8+:8]);
   endfunction
 
   function automatic bit value_of(input int index);
-    return expect_mem[index][288];
+    return expect_mem[index][OutBits+16];
   endfunction
 
   function automatic bit record_matches(input int index, input logic sof, input logic sor,
-                                 input logic [271:0] data);
+                                 input logic [OutBits-1:0] data);
     logic [47:0] control;
     control = control_of(index);
-    return control[0] == sof && control[1] == sor && expect_mem[index][271:0] == data;
+    return control[0] == sof && control[1] == sor && expect_mem[index][OutBits-1:0] == data;
   endfunction
 
   task automatic skip_records();
@@ -312,7 +315,7 @@ module sbr_tb;
   endtask
 
   task automatic describe_mismatch(input int index, input logic sof, input logic sor,
-                                   input logic [271:0] data);
+                                   input logic [OutBits-1:0] data);
     logic [47:0] control;
     logic [67:0] want;
     logic [67:0] got;
@@ -320,7 +323,7 @@ module sbr_tb;
     if (control[0] != sof || control[1] != sor)
       fail($sformatf("record %0d: sof/sor %0d%0d, expected %0d%0d", index, sof, sor, control[0],
                      control[1]));
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < Lanes; lane++) begin
       want = expect_mem[index][68*lane+:68];
       got = data[68*lane+:68];
       if (want != got)
@@ -329,7 +332,7 @@ module sbr_tb;
   endtask
 
   // One output beat against the expected stream
-  task automatic consume(input logic sof, input logic sor, input logic [271:0] data);
+  task automatic consume(input logic sof, input logic sor, input logic [OutBits-1:0] data);
     logic [47:0] control;
     int v;
     int first0;
@@ -666,11 +669,11 @@ module sbr_tb;
     pix_in_valid = 1'b0;
     pix_in_sof = 1'($urandom);
     pix_in_sor = 1'($urandom);
-    for (int word = 0; word < 12; word++) pix_in_data[32*word+:32] = $urandom;
+    for (int word = 0; word < 3 * Lanes; word++) pix_in_data[32*word+:32] = $urandom;
   endtask
 
   task automatic drive_beat();
-    logic [387:0] word;
+    logic [InBits+3:0] word;
     if (pixel_ptr >= pixel_count) begin
       fail("pixel stimulus exhausted");
       drive_idle_pixels();
@@ -681,9 +684,9 @@ module sbr_tb;
     if (script_op == OpRepeat && pixel_ptr == repeat_base + repeat_length && script_left > 1)
       pixel_ptr = repeat_base;
     pix_in_valid = 1'b1;
-    pix_in_sof = word[384];
-    pix_in_sor = word[385];
-    pix_in_data = word[383:0];
+    pix_in_sof = word[InBits];
+    pix_in_sor = word[InBits+1];
+    pix_in_data = word[InBits-1:0];
     if (mark_armed) begin
       mark_armed = 1'b0;
       mark_edge = slot + 1;
@@ -883,15 +886,18 @@ module sbr_tb;
 
   initial begin : main
     logic [63:0] header;
+    string folder;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR no +test=NAME given");
       $display("BENCH FAIL");
       $finish;
     end
-    $readmemh({"tests/cases/", test_name, ".scr"}, script_mem);
-    $readmemh({"tests/cases/", test_name, ".pix"}, pixel_mem);
-    $readmemh({"tests/cases/", test_name, ".axi"}, axi_mem);
-    $readmemh({"tests/cases/", test_name, ".exp"}, expect_mem);
+    // Two-lane cases have a folder of their own
+    folder = Lanes == 4 ? "tests/cases/" : $sformatf("tests/cases/l%0d/", Lanes);
+    $readmemh({folder, test_name, ".scr"}, script_mem);
+    $readmemh({folder, test_name, ".pix"}, pixel_mem);
+    $readmemh({folder, test_name, ".axi"}, axi_mem);
+    $readmemh({folder, test_name, ".exp"}, expect_mem);
 
     errors = 0;
     slot = -1;
