@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Generate the testbench cases in tests/cases from the reference model.
 
+Four-lane cases go into the folder given, two-lane cases into its l2 subfolder.
+
 Usage: python3 model/make_cases.py tests/cases
 """
 
@@ -31,7 +33,7 @@ def frame(case, rows, gap=0):
     for index, pixels in enumerate(rows):
         if index and gap:
             case.idle(gap)
-        case.row(pack_row(pixels), first=index == 0)
+        case.row(pack_row(pixels, case.lanes), first=index == 0)
 
 
 def place(rows, scene, spots, clip_level):
@@ -48,8 +50,9 @@ def isolated(spots):
 
 # Sustained workload
 
-def workload():
-    case = Case("workload", "sustained frames with a beat every cycle")
+def workload(lanes=4):
+    case = Case("workload", "sustained frames with a beat every cycle", lanes)
+    beats = m.COLUMNS // lanes
     rng = random.Random(101)
     scene = Scene(rng)
     start(case)
@@ -62,14 +65,14 @@ def workload():
     position = case.reserve_measure()
     for index in range(3):
         for row in range(4):
-            case.row(pack_row(scene.natural_row(bright=0.012, motion=0.01)), first=row == 0)
+            case.row(pack_row(scene.natural_row(bright=0.012, motion=0.01), lanes), first=row == 0)
             if index and row == 1:
                 case.read_counters(wait=False)
         if index == 1:
             end = case.frames[-1]["exp_end"]
-            measured = (end - 3 * 256, end - 2 * 256 - 1)
+            measured = (end - 3 * beats, end - 2 * beats - 1)
     case.contiguous = False
-    for index in range(len(case.exp) - 256, len(case.exp)):
+    for index in range(len(case.exp) - beats, len(case.exp)):
         control, data = case.exp[index]
         case.exp[index] = (control & ~CTL_CONTIGUOUS, data)
     case.measure(position, *measured)
@@ -82,8 +85,8 @@ def workload():
 
 # Bloom at lane, beat, row and frame edges
 
-def bloom_edges():
-    case = Case("bloom_edges", "single clipped pixels at lane, beat, row and frame edges")
+def bloom_edges(lanes=4):
+    case = Case("bloom_edges", "single clipped pixels at lane, beat, row and frame edges", lanes)
     rng = random.Random(202)
     scene = Scene(rng, ratio=0x0C00)
     clip = 3500
@@ -95,6 +98,9 @@ def bloom_edges():
              (1, 240): 1, (1, 361): 2, (1, 482): 1, (1, 603): 3,
              (2, 723): 1, (2, 800): 2, (2, 64): 1,
              (3, 0): 1, (3, 1023): 3, (3, 883): 1, (3, 960): 2}
+    if lanes == 2:
+        # Both sides of the border between the macro halves
+        first.update({(0, 511): 1, (3, 512): 2})
     isolated(first)
     rows = [scene.plain_row() for _ in range(4)]
     place(rows, scene, first, clip)
@@ -106,12 +112,12 @@ def bloom_edges():
     isolated(second)
     rows = [scene.plain_row() for _ in range(4)]
     place(rows, scene, second, clip)
-    case.row(pack_row(rows[0]), first=True)
+    case.row(pack_row(rows[0], lanes), first=True)
     case.commit(wait=False, frame_rows=1)
     for pixels in rows[1:3]:
-        case.row(pack_row(pixels))
+        case.row(pack_row(pixels, lanes))
     case.axi_wait(strict=True)
-    case.row(pack_row(rows[3]))
+    case.row(pack_row(rows[3], lanes))
 
     case.note("one-row frames back to back")
     for spots in ({0: 1, 1023: 2, 515: 1, 256: 3, 700: 1},
@@ -119,13 +125,13 @@ def bloom_edges():
         pixels = scene.plain_row()
         for column, kind in spots.items():
             pixels[column] = scene.clipped_pixel(kind, clip_level=clip)
-        case.row(pack_row(pixels), first=True)
+        case.row(pack_row(pixels, lanes), first=True)
     case.commit(frame_rows=2)
 
     case.note("frame ended early on a partial row")
     rows = [scene.plain_row() for _ in range(2)]
     place(rows, scene, {(0, 40): 1, (1, 399): 1, (1, 200): 2, (1, 600): 1, (1, 403): 1}, clip)
-    beats = [pack_row(p) for p in rows]
+    beats = [pack_row(p, lanes) for p in rows]
     case.row(beats[0], first=True)
     case.row(beats[1][:100])
     case.idle(3)
@@ -142,8 +148,13 @@ def bloom_edges():
 
 # Long mid-row gaps
 
-def gaps():
-    case = Case("gaps", "long mid-row gaps and clipped pixels on beat edges")
+def gaps(lanes=4):
+    if lanes == 2:
+        case = Case("gaps", "one to three idle cycles between beats, long mid-row gaps and clipped pixels "
+                    "on beat edges", lanes)
+    else:
+        case = Case("gaps", "long mid-row gaps and clipped pixels on beat edges", lanes)
+    last = m.COLUMNS // lanes - 1
     rng = random.Random(303)
     scene = Scene(rng)
     clip = 3800
@@ -159,14 +170,14 @@ def gaps():
                     pixels[column] = scene.pixel(correlation(1200, 400, 0.3))
         long_gaps = {}
         for row in range(3):
-            for beat in rng.sample(range(2, 250), 5):
+            for beat in rng.sample(range(2, last - 5), 5):
                 long_gaps[(row, beat)] = rng.choice((17, 30, 41, 64))
-                column = 4 * beat
+                column = lanes * beat
                 target = rng.choice((column, column - 1))
                 rows[row][target] = scene.clipped_pixel(rng.randint(1, 3), clip_level=clip)
-        rows[1][4 * 255 + 3] = scene.clipped_pixel(1, clip_level=clip)
-        rows[2][4 * 255] = scene.clipped_pixel(2, clip_level=clip)
-        long_gaps[(2, 255)] = 70
+        rows[1][lanes * last + lanes - 1] = scene.clipped_pixel(1, clip_level=clip)
+        rows[2][lanes * last] = scene.clipped_pixel(2, clip_level=clip)
+        long_gaps[(2, last)] = 70
         long_gaps[(1, 0)] = 50
         long_gaps[(2, 0)] = 33
         # Beat 1 of a row releases beat 0 of the row above, so these leave the first
@@ -174,10 +185,12 @@ def gaps():
         long_gaps[(1, 2)] = 9
         long_gaps[(2, 2)] = 12
         for row, pixels in enumerate(rows):
-            beats = pack_row(pixels)
+            beats = pack_row(pixels, lanes)
             for beat, data in enumerate(beats):
                 pause = long_gaps.get((row, beat), 0)
-                if not pause and rng.random() < 0.04:
+                # At two lanes every beat waits, so that neighbouring beats are read and written a few
+                # cycles apart
+                if not pause and (lanes == 2 or rng.random() < 0.04):
                     pause = rng.randint(1, 3)
                 case.idle(pause)
                 case.beats([(row == 0 and beat == 0, beat == 0, data)])
@@ -194,8 +207,8 @@ def gaps():
 SETTINGS_MARGIN = 16
 
 
-def settings_case():
-    case = Case("settings", "settings changed every frame, FRAME_ROWS 1 and 4, no blanking")
+def settings_case(lanes=4):
+    case = Case("settings", "settings changed every frame, FRAME_ROWS 1 and 4, no blanking", lanes)
     rng = random.Random(404)
     scene = Scene(rng)
     start(case)
@@ -218,7 +231,7 @@ def settings_case():
     for index, rows in enumerate(plan):
         following = plan[index + 1] if index + 1 < len(plan) else None
         for row in range(rows):
-            beats = pack_row(scene.natural_row(bright=0.015, motion=0.02))
+            beats = pack_row(scene.natural_row(bright=0.015, motion=0.02), lanes)
             case.row(beats[:16], first=row == 0)
             if row == 0:
                 if following:
@@ -243,13 +256,13 @@ def settings_case():
 
 # Commit racing a start of frame
 
-def commit_case():
-    case = Case("commit", "COMMIT landing before, on and after a start of frame")
+def commit_case(lanes=4):
+    case = Case("commit", "COMMIT landing before, on and after a start of frame", lanes)
     rng = random.Random(505)
     scene = Scene(rng)
     start(case)
     case.commit(frame_rows=1, clip_level=4000)
-    case.row(pack_row(scene.natural_row(bright=0.02)), first=True)
+    case.row(pack_row(scene.natural_row(bright=0.02), lanes), first=True)
     for offset in range(16):
         case.note(f"start of frame {offset} slots after the commit write")
         weights = list(case.models[0].cfg.weights)
@@ -263,7 +276,7 @@ def commit_case():
         case.write(m.CONTROL, 1, wait=False, worlds=[1], ref=True)
         case.idle(offset)
         case.mark()
-        beats = pack_row(scene.natural_row(bright=0.03, motion=0.02))
+        beats = pack_row(scene.natural_row(bright=0.03, motion=0.02), lanes)
         case.row(beats[:16], first=True)
         case.apply_write(0, m.CONTROL, 1)
         case.read(m.CONTROL, wait=False, setvar=var)
@@ -271,7 +284,7 @@ def commit_case():
         case.axi_wait()
         case.var_rule(var, REF_WRITE_HANDSHAKE, 0, REF_BVALID, 0, 0, 1)
         case.idle(4)
-        case.row(pack_row(scene.natural_row(bright=0.03, motion=0.02)), first=True)
+        case.row(pack_row(scene.natural_row(bright=0.03, motion=0.02), lanes), first=True)
         case.join(require_difference=True)
         case.idle(2)
         case.read_counters()
@@ -1024,8 +1037,10 @@ def axi_case():
 
 # Random traffic
 
-def random_case(name="random", seed=1111, episodes=10, resets=False):
-    case = Case(name, "random frames, gaps, settings and framing errors")
+def random_case(name="random", seed=1111, episodes=10, resets=False, lanes=4):
+    case = Case(name, "random frames, gaps, settings and framing errors", lanes)
+    last = m.COLUMNS // lanes - 1
+    bits = 96 * lanes
     rng = random.Random(seed)
     start(case)
     for episode in range(episodes):
@@ -1052,10 +1067,10 @@ def random_case(name="random", seed=1111, episodes=10, resets=False):
             rows = rows_per_frame
             for row in range(rows):
                 beats = pack_row(scene.natural_row(bright=rng.choice((0.0, 0.01, 0.05)),
-                                                   motion=rng.choice((0.0, 0.02, 0.08))))
+                                                   motion=rng.choice((0.0, 0.02, 0.08))), lanes)
                 if error in ("early_sof", "partial_sof", "early_sor") and row == rows - 1 and \
                         (rows > 1 or error != "early_sof"):
-                    cut = rng.randint(1, 255)
+                    cut = rng.randint(1, last)
                     beats = beats[:cut]
                     if error == "early_sof" and rows > 1:
                         beats = []
@@ -1067,22 +1082,22 @@ def random_case(name="random", seed=1111, episodes=10, resets=False):
                     case.beats([(start_of_frame, beat == 0 and not (start_of_frame and lone_sof),
                                  data)])
                 if error == "long_row" and row < rows - 1:
-                    case.beats([(False, False, rng.getrandbits(384))
+                    case.beats([(False, False, rng.getrandbits(bits))
                                 for _ in range(rng.randint(1, 3))])
                     error = None
             if error == "early_sor":
-                case.beats([(False, True, rng.getrandbits(384))])
-                case.beats([(False, False, rng.getrandbits(384)) for _ in range(4)])
+                case.beats([(False, True, rng.getrandbits(bits))])
+                case.beats([(False, False, rng.getrandbits(bits)) for _ in range(4)])
             if error == "extra_row":
                 case.idle(rng.randint(0, 4))
-                case.beats([(False, True, rng.getrandbits(384))])
+                case.beats([(False, True, rng.getrandbits(bits))])
             if error == "extra_beats":
                 case.idle(rng.randint(0, 4))
-                case.beats([(False, False, rng.getrandbits(384))
+                case.beats([(False, False, rng.getrandbits(bits))
                             for _ in range(rng.randint(1, 3))])
                 if rng.random() < 0.5:
-                    case.beats([(False, True, rng.getrandbits(384))]
-                               + [(False, False, rng.getrandbits(384))
+                    case.beats([(False, True, rng.getrandbits(bits))]
+                               + [(False, False, rng.getrandbits(bits))
                                   for _ in range(rng.randint(0, 3))])
             if rng.random() < 0.3:
                 case.idle(rng.randint(1, 40))
@@ -1094,9 +1109,9 @@ def random_case(name="random", seed=1111, episodes=10, resets=False):
                 case.pix_reset_high()
                 case.idle(12)
             elif case.model.active.frame_rows <= 4:
-                rows = [pack_row(scene.natural_row(bright=0.02))
+                rows = [pack_row(scene.natural_row(bright=0.02), lanes)
                         for _ in range(case.model.active.frame_rows)]
-                cut = rng.randint(1, 255)
+                cut = rng.randint(1, last)
                 case.row(rows[0][:cut], first=True)
                 case.cfg_reset_low()
                 case.beats([(False, False, data) for data in rows[0][cut:cut + 4]])
@@ -1110,7 +1125,7 @@ def random_case(name="random", seed=1111, episodes=10, resets=False):
                 case.read_counters()
             case.read_status()
             case.clear_status(rng.choice((7, 1, 2, 4, 6)))
-    case.row(pack_row(Scene(rng).natural_row()), first=True)
+    case.row(pack_row(Scene(rng).natural_row(), lanes), first=True)
     case.wait_output()
     if case.frames and case.frames[-1]["segment"] == case.segment:
         case.read_counters()
@@ -1125,18 +1140,57 @@ def random_resets():
     return random_case("random_resets", 2222, 12, resets=True)
 
 
+# Second half of a row flushed against the next frame's first row, at two lanes
+
+def halves(lanes=2):
+    case = Case("halves", "flush of a row's second half against the next frame's first row", lanes)
+    rng = random.Random(1212)
+    scene = Scene(rng)
+    start(case)
+    case.commit(clip_level=3600, frame_rows=2, motion_low=250, motion_high=1000)
+
+    # The flush reads CLIP word c for beat c + 256 while the next frame writes beat c into the same word.
+    # Ending the frame near beat 254 of a row puts the two in one cycle when the next frame runs without gaps.
+    case.note("frames ended early near the middle of a row")
+    for received in range(248, 262):
+        rows = [pack_row(scene.natural_row(bright=0.05, motion=0.02), lanes) for _ in range(2)]
+        case.row(rows[0], first=True)
+        case.row(rows[1][:received])
+        frame(case, [scene.natural_row(bright=0.05) for _ in range(2)])
+
+    # After a complete last row the flush is about 256 cycles ahead, which a pause of that length in the
+    # next frame's first row takes back.
+    case.note("one-row frames with a pause in the middle")
+    case.commit(frame_rows=1)
+    for pause in range(244, 264):
+        beats = pack_row(scene.natural_row(bright=0.05, motion=0.02), lanes)
+        case.row(beats[:100], first=True)
+        case.idle(pause)
+        case.beats([(False, False, data) for data in beats[100:]])
+    case.wait_output()
+    case.read_counters()
+    case.read_status()
+    return case
+
+
 CASES = (workload, bloom_edges, gaps, settings_case, commit_case, status_case, resets_pix,
          resets_cfg, motion_case, axi_case, random_case, random_resets)
+
+TWO_LANE_CASES = (workload, bloom_edges, gaps, settings_case, commit_case, random_case, halves)
 
 
 def main():
     if len(sys.argv) != 2:
         sys.exit(__doc__)
     directory = sys.argv[1]
-    os.makedirs(directory, exist_ok=True)
-    for make in CASES:
-        summary = make().finish(directory)
-        print("{name:12s} beats {beats:6d}  axi {axi:4d}  expected {expected:6d}  "
+    two_lanes = os.path.join(directory, "l2")
+    os.makedirs(two_lanes, exist_ok=True)
+    cases = [(make(), directory) for make in CASES]
+    cases += [(make(lanes=2), two_lanes) for make in TWO_LANE_CASES]
+    for case, folder in cases:
+        summary = case.finish(folder)
+        summary["name"] = os.path.relpath(os.path.join(folder, case.name), directory)
+        print("{name:16s} beats {beats:6d}  axi {axi:4d}  expected {expected:6d}  "
               "slots ~{slots}".format(**summary))
 
 
