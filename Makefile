@@ -10,7 +10,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 STAMP := scripts/stamp.sh
 comma := ,
 
-.PHONY: all cases model-test bench synth signoff ci early check-floorplan check-flow clock-report picture FORCE
+.PHONY: all cases model-test bench bench-l2 synth synth-units synth-l2 synth-l2-units signoff ci early check-floorplan check-flow \
+  clock-report picture FORCE
 
 all: layout
 
@@ -24,6 +25,9 @@ model-test:
 bench:
 	signoff run signoff/sbr.toml --only design,bench --out build/signoff/bench
 
+# Testbench at two lanes, in the simulator
+include tools/bench_l2.mk
+
 # Synthesis, redone when the RTL, constraints or script change
 $(SBR_BUILD)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
@@ -32,6 +36,34 @@ $(SBR_BUILD)/synth/sbr.v: $(SBR_BUILD)/synth/inputs.sha
 	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 
 synth: $(SBR_BUILD)/synth/sbr.v
+
+# Synthesis with every module kept, for the cell counts by unit
+$(SBR_BUILD)/units/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
+
+$(SBR_BUILD)/units/sbr.v: $(SBR_BUILD)/units/inputs.sha
+	SBR_KEEP_MODULES=1 $(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/units $(THREADS) $(RTL) > $(BUILD)/units/synth.log 2>&1 \
+	  || (tail -30 $(BUILD)/units/synth.log; exit 1)
+
+synth-units: $(SBR_BUILD)/units/sbr.v
+
+# Synthesis at two lanes, flat and with every module kept
+L2_BUILD := build/sbr_l2
+
+$(CURDIR)/$(L2_BUILD)/%/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
+
+$(CURDIR)/$(L2_BUILD)/synth/sbr.v: $(CURDIR)/$(L2_BUILD)/synth/inputs.sha
+	SBR_LANES=2 $(SYNTH) $(SYNTH_SCRIPT) $(L2_BUILD)/synth $(THREADS) $(RTL) > $(L2_BUILD)/synth/synth.log 2>&1 \
+	  || (tail -30 $(L2_BUILD)/synth/synth.log; exit 1)
+
+$(CURDIR)/$(L2_BUILD)/units/sbr.v: $(CURDIR)/$(L2_BUILD)/units/inputs.sha
+	SBR_LANES=2 SBR_KEEP_MODULES=1 $(SYNTH) $(SYNTH_SCRIPT) $(L2_BUILD)/units $(THREADS) $(RTL) \
+	  > $(L2_BUILD)/units/synth.log 2>&1 || (tail -30 $(L2_BUILD)/units/synth.log; exit 1)
+
+synth-l2: $(CURDIR)/$(L2_BUILD)/synth/sbr.v
+
+synth-l2-units: $(CURDIR)/$(L2_BUILD)/units/sbr.v
 
 # Layout stages
 include flow/flow.mk
