@@ -277,7 +277,7 @@ module sbr_row_buffer
     end
 
     // Checks of the held write
-    held_write_kept: assert property (@(posedge clk) disable iff (rst)
+    clip_write_not_lost: assert property (@(posedge clk) disable iff (rst)
       !(held_keep && clip_write_enable && incoming_blocked));
     clip_words_apart: assert property (@(posedge clk) disable iff (rst)
       !(clip_read_enable && clip_macro_write_enable

@@ -1,10 +1,11 @@
 // Framing rules and row-buffer schedule of the incoming stream
 //
 // Every beat that passes the framing rules becomes a step on the row buffer. Beat c of row r+1 reads CLIP
-// word c and releases the held beat c-1, which issues the read of row r at column c-1 and its own write two
-// cycles later. The cycle after a row's last beat issues column 255 and reads CLIP word 0 for a flush that
-// may follow. When a frame ends, the pending row is flushed at one beat a cycle from the first column that
-// no incoming beat has read, so the flush reads every word before the next frame's first row writes it.
+// at column c and releases the held beat c-1, which issues the read of row r at column c-1 and its own write
+// two cycles later. The cycle after a row's last beat issues the last column and reads CLIP at column 0 for a
+// flush that may follow. When a frame ends, the pending row is flushed at one beat a cycle from the first
+// column that no incoming beat has read, so the flush reads every column before the next frame's first row
+// writes it. Columns here count beats, and the row buffer maps them to macro words.
 module sbr_sequencer
   import sbr_pkg::*;
 (
@@ -153,8 +154,8 @@ module sbr_sequencer
     end
   end
 
-  // FRAME_ROWS only changes at a start of frame, and a row needs 256 beats to complete, so one cycle of lag
-  // in this compare is harmless
+  // FRAME_ROWS only changes at a start of frame, and a row needs at least 256 beats to complete, so one cycle
+  // of lag in this compare is harmless
   always_ff @(posedge clk) begin
     row_last <= (row_index == frame_rows - ROW_BITS'(1));
   end
