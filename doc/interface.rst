@@ -5,7 +5,8 @@ The saturation and blooming repair unit (top module ``sbr``) takes ``LANES`` = 4
 pixels a cycle from the sensor readout front end and returns them repaired to the
 depth engine. This page is what a user sees at the ports and registers. It is
 exact enough to verify from, and the reference model (``model/sbr_model.py``)
-follows it bit for bit.
+follows it bit for bit. The RTL also builds with two lanes, which changes only the
+figures that the section Two lanes lists.
 
 Clocks and resets
 -----------------
@@ -83,17 +84,17 @@ Pixel input
      - Start of row, qualified by valid.
    * - ``pix_in_data``
      - 384
-     - Four pixels. Pixel ``p`` occupies bits ``[96p+95:96p]``.
+     - ``LANES`` pixels. Pixel ``p`` occupies bits ``[96p+95:96p]``.
 
 Within a pixel, bits ``[11:0]``, ``[23:12]``, ``[35:24]`` and ``[47:36]`` are the
 long exposure's samples A0, A90, A180 and A270. Bits ``[59:48]`` to ``[95:84]``
 are the short exposure's samples in the same order. Pixel ``p`` of beat ``c`` of a
-row is column ``4c + p``. There is no backpressure, and any number of idle cycles
-may separate beats.
+row is column ``LANES * c + p``. There is no backpressure, and any number of idle
+cycles may separate beats.
 
-A frame has ``FRAME_ROWS`` rows of 256 beats (1,024 columns). A row starts with
-a beat that has ``pix_in_sor`` (or ``pix_in_sof``) set, and the frame with a beat
-that has ``pix_in_sof`` set.
+A frame has ``FRAME_ROWS`` rows of 1,024 columns. A full row is 1,024 / ``LANES``
+beats (256). A row starts with a beat that has ``pix_in_sor`` (or ``pix_in_sof``)
+set, and the frame with a beat that has ``pix_in_sof`` set.
 
 Repaired output
 ---------------
@@ -115,7 +116,7 @@ Repaired output
      - First beat of an output row (also set with ``rep_out_sof``).
    * - ``rep_out_data``
      - 272
-     - Four pixels. Pixel ``p`` occupies bits ``[68p+67:68p]``.
+     - ``LANES`` pixels. Pixel ``p`` occupies bits ``[68p+67:68p]``.
 
 Within a pixel, bits ``[15:0]``, ``[31:16]``, ``[47:32]`` and ``[63:48]`` are the
 repaired samples A0, A90, A180 and A270, unsigned, in units of the long
@@ -129,7 +130,41 @@ Output beats come in input order, one row behind the input: row ``r`` is
 emitted while row ``r+1`` arrives, and the frame's last row after it has been
 received. Rows are not merged or reordered, and ``rep_out_valid`` may have gaps.
 When the input delivers a beat every cycle, each output row also takes exactly
-256 consecutive cycles.
+256 consecutive cycles, one a beat.
+
+Two lanes
+---------
+
+The RTL builds with two lanes when the macro ``SBR_LANES`` is defined as 2 for
+synthesis and simulation. The layout is built and signed off at four lanes only.
+At two lanes the ports, registers, pixel function and framing rules are those of
+this page, with the figures below. A two-lane unit repairs a frame to exactly the
+same pixels, counters and status as a four-lane one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four lanes
+     - Two lanes
+   * - ``pix_in_data`` width
+     - 384
+     - 192
+   * - ``rep_out_data`` width
+     - 272
+     - 136
+   * - Column of pixel ``p`` of beat ``c``
+     - ``4c + p``
+     - ``2c + p``
+   * - Beats in a full row
+     - 256
+     - 512
+   * - Cycles of an output row with no input gaps
+     - 256
+     - 512
+
+For example, at two lanes column 513 is pixel 1 of beat 256, in bits
+``[135:68]`` of ``rep_out_data``.
 
 Pixel function
 --------------
@@ -187,12 +222,12 @@ which beats are accepted, which rows are emitted and which sticky error is set.
   open (fewer than ``FRAME_ROWS`` complete rows), that frame ends early: its
   last complete row is emitted as a last row, and ``FRAME_LENGTH`` is set. If its
   current row was also incomplete, ``ROW_LENGTH`` is set as well.
-* A start of row (without start of frame) while the current row has fewer than
-  256 beats ends the frame as an error: the last complete row is emitted as a
-  last row, the incomplete row is discarded, ``ROW_LENGTH`` is set, and beats are
-  dropped until the next start of frame.
-* A beat without start of row after the 256th beat of a row is dropped and sets
-  ``ROW_LENGTH``. The row counts as complete.
+* A start of row (without start of frame) while the current row is not yet full
+  ends the frame as an error: the last complete row is emitted as a last row, the
+  incomplete row is discarded, ``ROW_LENGTH`` is set, and beats are dropped until
+  the next start of frame.
+* A beat without start of row after the last beat of a full row is dropped and
+  sets ``ROW_LENGTH``. The row counts as complete.
 * After the ``FRAME_ROWS``-th complete row, a beat without start of row is an
   extra beat of that row: it is dropped and sets ``ROW_LENGTH``. A start of row
   there sets ``FRAME_LENGTH``.

@@ -9,9 +9,10 @@ of a long and a short exposure, and returns four repaired pixels a cycle with fo
 in :doc:`interface`. This page says how the block is built: units, pipeline,
 clocking, floorplan and the checks that hold it together.
 
-The design is one flat level, ``sbr``, with 13 SRAM macros. Only ``LANES`` = 4 is
-built. A row of 1,024 pixels is 256 beats, and one row arrives every 256 cycles
-when the input runs without gaps.
+The design is one flat level, ``sbr``, with 13 SRAM macros. The layout is built
+at ``LANES`` = 4, where a row of 1,024 pixels is 256 beats and one row arrives
+every 256 cycles when the input runs without gaps. The RTL also builds at two
+lanes, with each row split over the same macros (see Two lanes).
 
 Data flow
 ---------
@@ -110,6 +111,56 @@ lane. The pending copy is loaded over a narrow bus (entry, weight, strobe) by a
 lane's lookup stage, and the active copy takes it as the new frame's first beat
 passes the lookup. A frame's first beat comes at least 255 cycles after its start
 of frame, and the stream needs at most about 60.
+
+Two lanes
+---------
+
+The lane count is the package parameter ``LANES``, which takes the macro
+``SBR_LANES`` (4 unless the build defines it as 2). Every difference between the
+two sizes is either an expression of ``LANES`` that reduces to the four-lane
+logic, or sits in the block ``gen_halves`` of ``sbr_row_buffer``, which exists
+only at two lanes. At four lanes synthesis gives the same netlist, byte for byte,
+as before the two-lane build was added, so the layout and its sign-off stand.
+
+At two lanes a beat carries 96 bits of each exposure, half a row-buffer word, and
+a row is 512 beats. We split the row into halves over the same 13 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - LONG and SHORT
+     - CLIP
+   * - c, for c below 256
+     - LONG0 to 2 and SHORT0 to 2, word c
+     - Word c, byte 0
+   * - c + 256
+     - LONG3 to 5 and SHORT3 to 5, word c
+     - Word c, byte 1
+
+Both halves are written with the same data, and only the half of the beat is
+enabled. The read data of the half that was read is chosen after the capture
+registers by the address's top bit, which follows the read through two registers.
+A CLIP write enables only its own byte through the macro's byte mask. Neighbouring
+beats never share a word, so the read of beat c+1 cannot meet the write of beat c
+on one word, which is the case of DR-2.
+
+The halves bring one meeting of the two ports that four lanes does not have. When
+a frame ends, the flush of its last row reads CLIP word c for beat c + 256 while
+the next frame's first row may write beat c into byte 0 of the same word. For
+example, a frame that ends early 254 beats into a row, followed at once by a frame
+with no gaps, puts the two in the same cycle for every word of the second half.
+The macro leaves such a read undefined. So at two lanes the row buffer holds back a
+CLIP write that meets the read of its own word and issues it in a later cycle,
+before the next incoming write. A write waits at most two cycles, and no other
+read of its word comes that soon, since the two beats of a word are 256 beats
+apart. The flush still reads every byte before the next frame overwrites it. Two
+assertions check that no write is lost and that the macro never sees a read and a
+write of one word in a cycle.
+
+The rest is the four-lane design with two lanes: a 192-bit input and a 136-bit
+output, a four-column bloom window, and a carry lookahead over two lanes. The
+cell counts by unit at both sizes are in the run record Synthesis and sizing.
 
 Clocks, resets and modes
 ------------------------
@@ -240,5 +291,7 @@ A bit-exact reference model in Python (``model/``) writes the stimulus and the
 expected output of twelve bench runs into ``tests/cases``. The self-checking
 testbench (``tb/sbr_tb.sv``) replays them and compares every output beat, every
 AXI response and every register read. The workload run measures the throughput
-(``FIGURE row_cycles``). Sign-off is ``signoff run signoff/sbr.toml``, and revision
+(``FIGURE row_cycles``). The model also writes seven two-lane runs into
+``tests/cases/l2``, which ``make bench-l2`` replays in the simulator with the RTL
+and testbench built at two lanes. Sign-off is ``signoff run signoff/sbr.toml``, and revision
 B has its own configuration, ``signoff/sbr_revb.toml``.
