@@ -28,9 +28,14 @@ layout run that covers the finding. Bench runs are the ``+test=`` entries of
      - At two lanes, adjacent beats shared a clip-flag word and one cycle read and
        wrote it on the two ports.
      - High
-     - Only four lanes are built, where every beat has a word of its own. No two
-       lane build exists, so the case cannot arise.
-     - None. The design is fixed at four lanes (``sbr_pkg``).
+     - At two lanes beats c and c + 256 share clip-flag word c, one a byte, written
+       through the byte mask, so neighbouring beats never share a word. The layout
+       is built at four lanes, where every beat has a word of its own. Building
+       the two-lane RTL showed one more meeting: the flush of a row's second half
+       against the next frame's first row. The row buffer holds such a write back
+       until the read has passed.
+     - Two-lane bench runs ``gaps`` (one to three idle cycles after every beat)
+       and ``halves``, in ``make bench-l2``
    * - DR-3
      - Beat c passed into the lanes before beat c+1 of the row below arrived, so a
        clipped pixel at column 4c+4 of row r+1 never flagged 4c+3 of row r.

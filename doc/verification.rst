@@ -64,6 +64,40 @@ draws mutants. In the last recorded run all twelve runs passed everywhere, cover
 was 100% of lines and branches, and 30 of 30 mutants and 20 of 20 in control logic
 were caught.
 
+Two-lane runs
+-------------
+
+The model also writes seven cases for the two-lane build into ``tests/cases/l2``.
+``make bench-l2`` builds the RTL and testbench with ``SBR_LANES`` = 2 in the
+simulator, runs each case once, and fails unless every run ends with
+``BENCH PASS``. Sign-off runs only the twelve four-lane runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``, ``settings``, ``commit``, ``random``
+     - As at four lanes, with rows of 512 beats. ``FIGURE row_cycles`` must be 512
+   * - ``bloom_edges``
+     - As at four lanes, and clipped pixels on both sides of the border between
+       the macro halves (columns 511 and 512)
+   * - ``gaps``
+     - One to three idle cycles after every beat, so that neighbouring beats are
+       read and written a few cycles apart, besides the long mid-row gaps
+   * - ``halves``
+     - Frames ended early 248 to 261 beats into a row and followed at once by the
+       next frame, and one-row frames with a pause of 244 to 263 cycles after beat
+       100, so that the flush of a row's second half meets the next frame's first
+       row on one clip-flag word
+
+All seven pass in the simulator, and also in Verilator built with the sign-off
+bench's options and ``-DSBR_LANES=2``. With the held clip-flag write taken out of
+a copy of the RTL, ``halves`` and ``gaps`` fail on unknown output data and on the
+check that the macro never sees a read and a write of one word in a cycle. The
+status, reset, motion and AXI runs, coverage, mutants and the netlist runs are not
+made at two lanes.
+
 Own checks
 ----------
 
