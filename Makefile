@@ -100,10 +100,12 @@ check-flow: $(SBR_BUILD)/final/sbr.odb
 early: $(SBR_BUILD)/place/sbr.odb
 	signoff run signoff/sbr.toml --early $(BUILD)/place/sbr.def --out build/signoff/sbr.early
 
-# Continuous integration: model, bench, mutants, the flow at full size, its gates and equivalence
+# Continuous integration: model, bench at both lane counts, mutants, the flow at full size, its gates and
+# equivalence
 ci:
 	$(MAKE) model-test
 	signoff run signoff/sbr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) bench-l2
 	$(MAKE) layout
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -111,7 +113,7 @@ ci:
 	$(MAKE) clock-report
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
 	$(MAKE) xprop
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # Full sign-off of both revisions, with the project's own checks
 signoff:

@@ -6,7 +6,7 @@ It takes a test description (frames, pixel content, gaps, framing errors, resets
 AXI transactions) and writes four files a case into ``tests/cases``: the input
 script, the pixel beats, the AXI operations and the expected output. Every case
 file says in its first line that it is generated, and ``make cases`` writes them
-all again (about 10 s). ``make model-test`` runs the model's own checks, which
+all again (under a minute). ``make model-test`` runs the model's own checks, which
 compare it with hand-worked examples of every formula.
 
 The testbench (``tb/sbr_tb.sv``) was written from the specification, not from the
