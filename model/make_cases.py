@@ -1136,8 +1136,8 @@ def random_case(name="random", seed=1111, episodes=10, resets=False, lanes=4):
     return case
 
 
-def random_resets():
-    return random_case("random_resets", 2222, 12, resets=True)
+def random_resets(lanes=4):
+    return random_case("random_resets", 2222, 12, resets=True, lanes=lanes)
 
 
 # Second half of a row flushed against the next frame's first row, at two lanes
@@ -1176,7 +1176,8 @@ def halves(lanes=2):
 CASES = (workload, bloom_edges, gaps, settings_case, commit_case, status_case, resets_pix,
          resets_cfg, motion_case, axi_case, random_case, random_resets)
 
-TWO_LANE_CASES = (workload, bloom_edges, gaps, settings_case, commit_case, random_case, halves)
+TWO_LANE_CASES = (workload, bloom_edges, gaps, settings_case, commit_case, random_case, random_resets,
+                  halves)
 
 
 def main():
