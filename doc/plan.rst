@@ -291,7 +291,7 @@ A bit-exact reference model in Python (``model/``) writes the stimulus and the
 expected output of twelve bench runs into ``tests/cases``. The self-checking
 testbench (``tb/sbr_tb.sv``) replays them and compares every output beat, every
 AXI response and every register read. The workload run measures the throughput
-(``FIGURE row_cycles``). The model also writes seven two-lane runs into
+(``FIGURE row_cycles``). The model also writes eight two-lane runs into
 ``tests/cases/l2``, which ``make bench-l2`` replays in the simulator with the RTL
 and testbench built at two lanes. Sign-off is ``signoff run signoff/sbr.toml``, and revision
 B has its own configuration, ``signoff/sbr_revb.toml``.

@@ -67,7 +67,7 @@ were caught.
 Two-lane runs
 -------------
 
-The model also writes seven cases for the two-lane build into ``tests/cases/l2``.
+The model also writes eight cases for the two-lane build into ``tests/cases/l2``.
 ``make bench-l2`` builds the RTL and testbench with ``SBR_LANES`` = 2 in the
 simulator, runs each case once, and fails unless every run ends with
 ``BENCH PASS``. Sign-off runs only the twelve four-lane runs.
@@ -77,7 +77,7 @@ simulator, runs each case once, and fails unless every run ends with
 
    * - Run
      - What it checks
-   * - ``workload``, ``settings``, ``commit``, ``random``
+   * - ``workload``, ``settings``, ``commit``, ``random``, ``random_resets``
      - As at four lanes, with rows of 512 beats. ``FIGURE row_cycles`` must be 512
    * - ``bloom_edges``
      - As at four lanes, and clipped pixels on both sides of the border between
@@ -91,12 +91,12 @@ simulator, runs each case once, and fails unless every run ends with
        100, so that the flush of a row's second half meets the next frame's first
        row on one clip-flag word
 
-All seven pass in the simulator, and also in Verilator built with the sign-off
+All eight pass in the simulator, and also in Verilator built with the sign-off
 bench's options and ``-DSBR_LANES=2``. With the held clip-flag write taken out of
 a copy of the RTL, ``halves`` and ``gaps`` fail on unknown output data and on the
 check that the macro never sees a read and a write of one word in a cycle. The
-status, reset, motion and AXI runs, coverage, mutants and the netlist runs are not
-made at two lanes.
+``status``, ``resets_pix``, ``resets_cfg``, ``motion`` and ``axi`` runs, coverage,
+mutants and the netlist runs are not made at two lanes.
 
 Own checks
 ----------
