@@ -70,7 +70,8 @@ Two-lane runs
 The model also writes eight cases for the two-lane build into ``tests/cases/l2``.
 ``make bench-l2`` builds the RTL and testbench with ``SBR_LANES`` = 2 in the
 simulator, runs each case once, and fails unless every run ends with
-``BENCH PASS``. Sign-off runs only the twelve four-lane runs.
+``BENCH PASS``. On a copy of the project with one digit of an expected beat of
+``gaps`` changed and the stimulus of ``halves`` removed, it failed on both runs. Sign-off runs only the twelve four-lane runs.
 
 .. list-table::
    :header-rows: 1
