@@ -11,7 +11,7 @@ STAMP := scripts/stamp.sh
 comma := ,
 
 .PHONY: all cases model-test bench bench-l2 synth synth-units synth-l2 synth-l2-units signoff ci early check-floorplan check-flow \
-  clock-report picture FORCE
+  clock-report picture congestion-map FORCE
 
 all: layout
 
@@ -89,6 +89,12 @@ include tools/xprop.mk
 picture: $(SBR_BUILD)/final/sbr.odb
 	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(BUILD) IMAGE_RESOLUTION=6.0 IMAGE_FILE=$(CURDIR)/runs/sbr_reva.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
+
+# Congestion map of revision A's global route for runs/: cell density, macros and the gcell edges over capacity
+congestion-map: $(SBR_BUILD)/global_route/sbr.odb
+	$(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/global_route/sbr.def $(BUILD)/global_route/congestion.rpt \
+	  runs/sbr_reva_congestion.png $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(BUILD)/views/$(SRAM).lef
 
 # Checks of the placed and routed design against the floorplan and flow targets
 check-floorplan: $(SBR_BUILD)/place/sbr.odb
