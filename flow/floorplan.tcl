@@ -188,6 +188,22 @@ foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
   $blockage setSoft
 }
 
+# Top corners of the south row
+# Wires from the centre strip to the end zones, the channels and the south strip bend round the top corners of the
+# south macros, where a gcell is partly macro and holds few tracks. The placer packed lane logic up to those corners
+# and global routing overflowed there, so a soft blockage 60 um square is centred on each top corner.
+set corner_size 60.0
+foreach name $south_row {
+  set box [[dict get $macros $name] getBBox]
+  set y [expr {[$box yMax] / double($dbu)}]
+  foreach x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
+    set half [expr {$corner_size / 2}]
+    set blockage [odb::dbBlockage_create $block [to_dbu [expr {$x - $half}]] [to_dbu [expr {$y - $half}]] \
+      [to_dbu [expr {$x + $half}]] [to_dbu [expr {$y + $half}]]]
+    $blockage setSoft
+  }
+}
+
 # Taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 

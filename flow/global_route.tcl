@@ -9,12 +9,14 @@ hook after_load
 
 # Layers
 # Signals stay on met1 to met4 under the met5 grid. Clock nets use met3 and met4, with about a third of met1's sheet
-# resistance. The output corridor has only met1 and met3 for the 275 output wires, so those two keep most of their
-# tracks: the corridor then holds about 23 tracks every 6.9 um, some 260 over its height.
+# resistance. The adjustments keep a reserve of each layer's tracks for the detailed router's pin access. With 30% of
+# met1 and 35% of met2 held back, global routing left 91 tracks over the reduced capacity on edges that all had free
+# tracks, and the detailed router then finished with no violation in under a minute. So the reserve is cut to 10% on
+# met1, 15% on met2 and 5% on met3, which the 275 output wires in the corridor use along the die.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met1 0.1
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.15
 
 pad_cells
