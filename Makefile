@@ -92,8 +92,7 @@ picture: $(SBR_BUILD)/final/sbr.odb
 
 # Congestion map of revision A's global route for runs/: cell density, macros and the gcell edges over capacity
 congestion-map: $(SBR_BUILD)/global_route/sbr.odb
-	$(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/global_route/sbr.def $(BUILD)/global_route/congestion.rpt \
-	  runs/sbr_reva_congestion.png $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/global_route runs/sbr_reva_congestion.png $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  $(BUILD)/views/$(SRAM).lef
 
 # Checks of the placed and routed design against the floorplan and flow targets

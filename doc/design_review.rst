@@ -75,16 +75,16 @@ layout run that covers the finding. Bench runs are the ``+test=`` entries of
      - High
      - Thin north strip, lanes also use the north channels and both end zones,
        bands sized from trial synthesis.
-     - ``runs/reva-channels.rst``: cell area and density by band (no density
-       map picture was made)
+     - ``runs/reva-channels.rst``: cell area and density by band, and the
+       density map of ``runs/reva-routing.rst``
    * - DR-9
      - The output bus had no tracks along the centre strip, in either revision.
      - High
      - An output corridor along the south edge, output registers where each lane
        meets it, and a narrow weight-table bus.
-     - ``runs/reva-channels.rst`` and ``runs/revb-eco.rst``. Revision A's
-       global route keeps 101 tracks of overflow, which the router clears, so
-       this is met only after detailed routing
+     - ``runs/reva-channels.rst``, ``runs/reva-routing.rst`` and
+       ``runs/revb-eco.rst``. Revision A's global route ends with no overflow,
+       also after repair, and detailed routing with no violation (run L5)
    * - DR-10
      - LONG0 and LONG5 had pins facing the core edge, with no room to route them.
      - High

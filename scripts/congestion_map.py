@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Picture of a global route: standard-cell density in 20 um bins, the macros, and each gcell edge over its capacity.
 
-Usage: congestion_map.py DEF CONGESTION_REPORT OUTPUT.png LEF [LEF ...]
+Usage: congestion_map.py STAGE_FOLDER OUTPUT.png LEF [LEF ...]
 
-Runs in a Python that has the klayout module. It fails when a file is missing, when the DEF has no placed cell or
-when a line of the congestion report cannot be read.
+STAGE_FOLDER is the global-route stage's folder, with sbr.def, log.txt and, where the route overflowed,
+congestion.rpt. Runs in a Python that has the klayout module. It fails when a file is missing, when the DEF has no
+placed cell, when the log has no congestion table, or when the route overflowed and the report is older than the run.
 """
+import os
 import re
 import sys
 
@@ -29,13 +31,16 @@ def read(path):
         fail(f"cannot read {path}: {error}")
 
 
-if len(sys.argv) < 5:
-    fail("usage: congestion_map.py DEF CONGESTION_REPORT OUTPUT.png LEF [LEF ...]")
-def_path, report_path, image_path = sys.argv[1:4]
+if len(sys.argv) < 4:
+    fail("usage: congestion_map.py STAGE_FOLDER OUTPUT.png LEF [LEF ...]")
+stage, image_path = sys.argv[1:3]
+def_path = f"{stage}/sbr.def"
+log_path = f"{stage}/log.txt"
+report_path = f"{stage}/congestion.rpt"
 
 # Cell sizes from the LEF views
 sizes = {}
-for lef_path in sys.argv[4:]:
+for lef_path in sys.argv[3:]:
     macro = None
     for line in read(lef_path).splitlines():
         words = line.split()
@@ -87,16 +92,24 @@ for master, x, y, orientation in placed:
     area[int(y // BIN)][int(x // BIN)] += width * height
 
 # Overflowed gcell edges
-report = read(report_path)
-entries = report.split("violation type:")[1:]
+# The router writes its report only when it overflows, so a report from an earlier run may lie in the folder.
+totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$", read(log_path), re.M)
+if not totals:
+    fail(f"no congestion table in {log_path}")
 edges = []
-for entry in entries:
-    match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
-    if not match:
-        fail(f"unreadable entry in {report_path}: {entry[:80]!r}")
-    edges.append([float(value) for value in match.groups()])
-if report.strip() and not entries:
-    fail(f"{report_path} has text but no violation entry")
+if int(totals[0]) > 0:
+    started = os.path.getmtime(f"{stage}/inputs.sha256")
+    if not os.path.exists(report_path) or os.path.getmtime(report_path) < started:
+        fail(f"{log_path} reports overflow, but {report_path} is missing or older than the run")
+    report = read(report_path)
+    entries = report.split("violation type:")[1:]
+    if not entries:
+        fail(f"{report_path} has no violation entry")
+    for entry in entries:
+        match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
+        if not match:
+            fail(f"unreadable entry in {report_path}: {entry[:80]!r}")
+        edges.append([float(value) for value in match.groups()])
 
 # Layout to draw
 layout = db.Layout()
