@@ -253,7 +253,11 @@ In revision B the same corridor carries it east, so no register moves.
 
 Soft placement blockages cover the south channels above their mouths, so that the
 placer leaves them to the wires that run down to the south strip (without them,
-global routing kept 509 tracks of overflow there). The register unit is not fenced.
+global routing kept 509 tracks of overflow there). Soft blockages 60 um square
+also sit on the top corners of the south macros, where a gcell is partly macro and
+holds few tracks, and global routing keeps only 10, 15, 5 and 15% of met1 to met4
+for the detailed router. With both, global routing ends with no overflow
+(``runs/reva-routing.rst``). The register unit is not fenced.
 In the west end zone, where the plan first put it, its 2,283 nets to the lanes
 could not pass the SHORT0 and SHORT1 area, so the placer puts it near the settings'
 readers, about 1.5 to 1.9 mm from the west edge.

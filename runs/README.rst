@@ -141,6 +141,16 @@ without fill, taps and decap cells.
      - 0
      - 621,246
      - ``reva-signoff.rst``
+   * - L5
+     - ``3d280c3``
+     - Final
+     - +0.713
+     - 0
+     - +0.091
+     - 0
+     - 0
+     -
+     - ``reva-routing.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.
