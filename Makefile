@@ -123,11 +123,11 @@ ci:
 # Full sign-off of both revisions, with the project's own checks
 signoff:
 	$(MAKE) layout
-	signoff run signoff/sbr.toml --out build/signoff/sbr
+	signoff run signoff/sbr.toml --record --out build/signoff/sbr
 	$(MAKE) check-floorplan check-flow clock-report scan-sim xprop
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
 	$(MAKE) eco
-	signoff run signoff/sbr_revb.toml --out build/signoff/sbr-revb
+	signoff run signoff/sbr_revb.toml --record --out build/signoff/sbr-revb
 	python3 scripts/check_floorplan.py build/sbr_revb/final/sbr.def $(BUILD)/place/scan_chains.txt --revision b
 	$(MAKE) scan-sim SCAN_NETLIST=build/sbr_revb/final/sbr.v SCAN_SIM_DIR=build/sbr_revb/scan_sim
 	$(MAKE) equiv EQUIV_NETLIST=build/sbr_revb/final/sbr.v
