@@ -151,6 +151,16 @@ without fill, taps and decap cells.
      - 0
      -
      - ``reva-routing.rst``
+   * - T1
+     - placement of ``cbad0fa``
+     - Global route, trial of a hand-built ``pix_clk`` trunk, not adopted
+     - +0.420
+     - 0
+     - +0.097
+     - 89
+     -
+     -
+     - ``reva-clock-trunk.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.
