@@ -4,11 +4,13 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/setup.t
 set eco_dir $root/eco
 
 # Revision B constraints
-# The same adjustments as the flow's own: scan_en and scan_mode stay free so that shift paths keep their hold checks.
+# The same adjustments as the flow's own: scan_en and scan_mode stay free so that shift paths keep their hold checks,
+# and slew is repaired to 1.2 ns, a fifth under the SDC's limit.
 proc read_revision_b_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::eco_dir/constraints/sbr_func.sdc
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_max_transition 1.2 [current_design]
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
   set_propagated_clock [all_clocks]
 }

@@ -10,14 +10,14 @@ hook after_load
 # Layers
 # Signals stay on met1 to met4 under the met5 grid. Clock nets use met3 and met4, with about a third of met1's sheet
 # resistance. The adjustments keep a reserve of each layer's tracks for the detailed router's pin access. With 30% of
-# met1 and 35% of met2 held back, global routing left 91 tracks over the reduced capacity on edges that all had free
-# tracks, and the detailed router then finished with no violation in under a minute. So the reserve is cut to 10% on
-# met1, 15% on met2 and 5% on met3, which the 275 output wires in the corridor use along the die.
+# met1 and 35% of met2 held back, global routing left 91 tracks over the reduced capacity, on edges that all had free
+# tracks, and the detailed router then finished with no violation in under a minute. The reserve is now 5% on met1 and
+# met3, which carry the 275 output wires along the corridor, and 10% on met2 and met4.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.1
-set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met1 0.05
+set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met4 0.1
 
 pad_cells
 set folder $build/global_route
@@ -33,7 +33,14 @@ repair_design {*}[extra_options repair_design]
 repair_timing -setup -setup_margin 0.05 {*}[extra_options repair_timing]
 repair_timing -hold -hold_margin 0.05 {*}[extra_options repair_timing]
 detailed_placement
-global_route -end_incremental -congestion_report_file $folder/congestion_repaired.rpt
+global_route -end_incremental
+
+# Route again after repair
+# The incremental route reroutes only the nets that repair changed, in a few passes, and left a track or two over
+# capacity beside the output registers' regions where the full route had none. A second full route lets every net
+# give way again.
+global_route -congestion_iterations 100 -congestion_report_file $folder/congestion_repaired.rpt -verbose \
+  {*}[extra_options global_route]
 
 # Antennas
 # The SRAM inputs carry antenna gate area in the run-time LEF, so they are protected here too.

@@ -67,6 +67,10 @@ proc load_stage {stage} {
 proc read_constraints {} {
   read_sdc $::root/constraints/sbr_func.sdc
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  # Sign-off's extraction reads the slew at the end of a long wire about a quarter higher than the flow's: a 2.2 mm
+  # output wire in the corridor gave 1.34 ns here and 1.66 ns at sign-off. The flow repairs to 1.2 ns, a fifth under
+  # the SDC's 1.5 ns limit.
+  set_max_transition 1.2 [current_design]
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
