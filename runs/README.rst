@@ -161,6 +161,26 @@ without fill, taps and decap cells.
      -
      -
      - ``reva-clock-trunk.rst``
+   * - S7
+     - ``3d280c3`` (L5)
+     - Whole sign-off, FAIL (electrical)
+     - +0.753
+     - 0
+     - +0.105
+     -
+     - 0
+     - 621,840
+     - ``reva-routing.rst``
+   * - L6
+     - ``15ef3c5``
+     - Final
+     - +0.551
+     - 0
+     - +0.074
+     - 0
+     - 0
+     -
+     - ``reva-routing.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

@@ -1,5 +1,5 @@
-Revision A: global route without overflow (L5)
-==============================================
+Revision A: global route without overflow (L5, L6)
+==================================================
 
 Layout L4 reached the end of the flow with 91 tracks of global-route overflow on
 74 gcell edges, and the incremental route after repair still had 78. Every one of
@@ -67,18 +67,49 @@ place exactly as the flow's 8 threads do, so their counts compare only roughly.
    * - Corner blockages and reserve 10, 15, 5 and 15% (L5)
      - 8
      - 0, and 0 after repair
+   * - L5 with slew repaired to 1.2 ns (see below)
+     - 8
+     - 1, and 2 after repair
+   * - Same with reserve 5, 10, 5 and 10%
+     - 8
+     - 0, and 1 after repair
+   * - Same with a second full route after repair (L6)
+     - 8
+     - 0, and 0 after repair
+   * - Same with 90 um blockages on all four corners of the south macros
+     - 8
+     - 0, and 0 after repair, but setup WNS +0.44 ns
 
 The larger halo and the taller input strip moved the overflow but did not remove
 it. The corner blockages alone did nothing at L4's reserve, but with a smaller
-reserve they took away the corners, which a smaller reserve alone left.
+reserve they took away the corners, which a smaller reserve alone left. What
+stayed after that were single tracks at the bottom corners of SHORT1 and SHORT3
+and in the output register regions of lanes 1 and 2, where repair adds buffers
+after the full route and the incremental route that follows gives them only a few
+passes.
 
 The fix
 -------
 
 The floorplan puts a soft blockage 60 um square on each top corner of the six
-south macros, and global routing keeps 10% of met1, 15% of met2, 5% of met3 and
-15% of met4 for the detailed router instead of 30, 35, 10 and 15%. Both are in the
-flow from commit ``3d280c3``.
+south macros (commit ``3d280c3``). Global routing keeps 5% of met1, 10% of met2,
+5% of met3 and 10% of met4 for the detailed router instead of 30, 35, 10 and 15%,
+and routes the whole design a second time after repair (commit ``15ef3c5``).
+
+Sign-off S7 on L5 failed one item of ``electrical``:
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 1 pins over; worst output576/A 1.602 ns (at most 1.5)
+
+``output576`` is the port buffer of ``rep_out_data[214]``. A ``clkinv_16`` 2.2 mm
+to the east drove it over one corridor wire of 0.54 pF, which the flow read at
+0.87 ns of slew on global-route estimates and 1.34 ns on its own extraction. The
+flow and the revision B stages now repair slew to 1.2 ns, a fifth under the SDC's
+limit, and the router's repair after detailed routing then buffers such wires.
+On L6 ``signoff run --only electrical,slack,clocks`` passed, with setup +0.607 ns,
+hold +0.052 ns and a worst clock-pin slew of 122.8 ps at typical.
 
 .. list-table::
    :header-rows: 1
@@ -86,31 +117,37 @@ flow from commit ``3d280c3``.
    * - Figure
      - L4 (``cbad0fa``)
      - L5 (``3d280c3``)
+     - L6 (``15ef3c5``)
    * - Global-route overflow, full route
      - 91 tracks on 74 edges
      - 0
-   * - Overflow after repair's incremental route
+     - 0
+   * - Overflow after repair
      - 78 tracks on 65 edges
      - 0
-   * - Router's tightest area (share of what it can fill)
-     - 109%, SHORT0 north-west corner
-     - 112%, south strip under the SHORT1 to SHORT2 channel
-   * - Detailed routing, violations and time
-     - 0, 28 s
-     - 0, 25 s
+     - 0 (second full route)
+   * - Detailed routing, violations
+     - 0
+     - 0
+     - 0
    * - Setup WNS, final stage, flow extraction
      - +0.653 ns
      - +0.713 ns
+     - +0.551 ns
    * - Hold WNS, final stage
      - +0.075 ns
      - +0.091 ns
-   * - ``pix_clk`` spread, ss and ff (``make clock-report``)
-     - 0.326, 0.149 ns
-     - 0.288, 0.129 ns
+     - +0.074 ns
+   * - Worst slew at sign-off, ss
+     - under the limit (S5)
+     - 1.602 ns, over (S7)
+     - under the limit
    * - Utilization (``check_floorplan.py``)
      - 26.1%
      - 26.2%
+     - 26.6%
 
-``sbr_reva_congestion.png`` is the map of L5, which has no red square. The router
-still names a tightest area above 100% of what it expects to fill, in 0.4% of the
-die, and the detailed router fills it with no violation.
+``sbr_reva_congestion.png`` is the map of L6 after its first full route, which has
+no red square. The router still names a tightest area above 100% of what it
+expects to fill, in 0.4% of the die, and the detailed router fills it with no
+violation.
