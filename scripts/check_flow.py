@@ -36,9 +36,8 @@ final_log = f"{args.build}/final/log.txt"
 route_text = read(route_log)
 final_text = read(final_log)
 
-# Global-route overflow: the last column of the congestion table's Total row after the full route, and after the
-# repair either the same column of the second full route's table or the tracks that an incremental route reports
-# over capacity, which it reports only when there are any.
+# Global-route overflow: the last column of the congestion table's Total row, after the first full route and after
+# the second one that follows repair
 global_log = f"{args.build}/global_route/log.txt"
 global_text = read(global_log)
 total_row = r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$"
@@ -47,15 +46,7 @@ if marker not in global_text:
     sys.exit(f"check_flow: no line '{marker}' in {global_log}")
 routed_text, repaired_text = global_text.split(marker, 1)
 overflow = int(last(total_row, routed_text, global_log))
-if re.search(total_row, repaired_text, re.M):
-    repaired = int(last(total_row, repaired_text, global_log))
-else:
-    left = repaired_text.rfind("GRT-0752]")
-    repaired = re.findall(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks",
-                          repaired_text[left:])
-    if left >= 0 and not repaired:
-        sys.exit(f"check_flow: {global_log} reports overflow after repair but not what the rerouting left")
-    repaired = int(repaired[-1]) if repaired else 0
+repaired = int(last(total_row, repaired_text, global_log))
 results.append(("overflow", overflow == 0 and repaired == 0,
                 f"{overflow} tracks of global-route overflow, {repaired} after repair"))
 
