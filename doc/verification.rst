@@ -129,7 +129,9 @@ Each of the project's own checks was run once on a bad input and failed.
        arrivals differed by 1.04 ns at ff
    * - Flow gate
      - ``scripts/check_flow.py``
-     - A final-stage log without its unrouted-net count
+     - A final-stage log without its unrouted-net count; a global route with one
+       track of overflow (a trial of run L6's settings); a global-route log
+       without the second route's congestion table
    * - Revision B against revision A
      - ``scripts/check_eco.py``
      - A DEF with a flop resized, a clock buffer moved and a clock wire shifted
