@@ -192,12 +192,15 @@ registers at the west end, so ``cfg_clk`` would arrive about 2.8 ns early at the
 slow corner and every configuration path into the lanes would need hold repair.
 The clock tree stage measures one pair of each of two delay cells, chooses the
 count of each that brings both corners closest, and inserts them at the ``cfg_clk``
-root. In the signed-off layout that is two ``clkdlybuf4s50`` cells and seven
-``clkbuf_2``, and after routing the mean arrivals differ by 0.044 ns at ss and
-0.007 ns at ff (sign-off run S5). The tree builder is bounded to 0.45 ns of skew
-and 0.2 ns of sink slew at ss. It builds the ``pix_clk`` tree itself from the
-west pin, not as the hand-built trunk and spine that the plan first described;
-the skew within ``pix_clk`` is 0.32 ns.
+root. In the signed-off layout that is three ``clkdlybuf4s50`` cells, and at
+sign-off the mean arrivals at the port registers differ by 0.090 ns at ss and
+0.051 ns at ff (run S8). The tree builder is bounded to 0.45 ns of skew and 0.2 ns
+of sink slew at ss. It builds the ``pix_clk`` tree itself from the west pin, not
+as the hand-built trunk and spine that the plan first described, and the skew
+within ``pix_clk`` is 0.33 ns at sign-off. A trial of the trunk and spine saved
+0.36 ns of insertion delay but left more clock pins over the 150 ps slew limit at
+typical, with half again as many tree cells and 68 copies of the lane clock gates,
+so it was not adopted (``runs/reva-clock-trunk.rst``).
 
 Each reset enters a two-flop synchronizer, which alone has an asynchronous clear.
 Its output is a synchronous reset for the rest of its domain.

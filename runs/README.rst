@@ -181,6 +181,36 @@ without fill, taps and decap cells.
      - 0
      -
      - ``reva-routing.rst``
+   * - S8
+     - ``15ef3c5`` (L6)
+     - Whole sign-off, PASS
+     - +0.607
+     - 0
+     - +0.052
+     -
+     - 0
+     - 629,256
+     - ``reva-signoff.rst``
+   * - E3
+     - ``15ef3c5``, revision B
+     - Revision B, final
+     - +0.551
+     - 0
+     - +0.082
+     - 1 (incremental)
+     - 0
+     -
+     - ``revb-eco.rst``
+   * - S9
+     - ``15ef3c5``, revision B
+     - Whole sign-off, PASS
+     - +0.607
+     - 0
+     - +0.052
+     -
+     - 0
+     - 629,277
+     - ``reva-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

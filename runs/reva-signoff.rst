@@ -135,3 +135,88 @@ them.
 
 The clock pins' slew at the typical corner, 147 ps against a limit of 150 ps, has
 the least margin of any figure.
+
+S7 to S9: the layouts without global-route overflow
+---------------------------------------------------
+
+S7 on the layout of L5 (commit ``3d280c3``) failed one item of ``electrical``, the
+slew at one output port buffer's input, 1.602 ns against 1.5 ns;
+``reva-routing.rst`` has the cause and the fix. S8 and S9 are revision A on the
+layout of L6 (commit ``15ef3c5``) and revision B on its ECO (run E3), both from
+one ``make signoff`` with ``--record``:
+
+::
+
+    SIGNOFF PASS sbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=6.2926e+05 power_mw=223.25 setup_slack_ns=0.60737 hold_slack_ns=0.051865
+    SIGNOFF PASS sbr-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... cell_area_um2=6.2928e+05 power_mw=223.16 setup_slack_ns=0.60737 hold_slack_ns=0.051879 eco_changed_cells_pct=1.0967
+
+Slack of S8 by mode and corner, from its ``slack`` items (TNS is 0 wherever the
+worst slack is positive):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func, ss
+     - +0.607
+     - +0.292
+   * - func, tt
+     - +2.845
+     - +0.134
+   * - func, ff
+     - +3.221
+     - +0.052
+   * - shift, ss
+     - +17.322
+     - +0.292
+   * - shift, tt
+     - +18.300
+     - +0.134
+   * - shift, ff
+     - +18.676
+     - +0.052
+
+The worst setup path at ss runs in lane 3's reconstruction, from the exposure
+ratio register into the short-exposure product (``ratio[11]`` to
+``product_high_s2[59]``, +0.607 ns). Next come the output ports (+1.406 ns at
+``rep_out_data[227]``) and the ``pix_rst_n`` recovery check at its synchronizer
+(+1.471 ns). The worst hold is at ff on the pixel inputs (``pix_in_data[181]``,
++0.052 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S8 (A)
+     - S9 (B)
+   * - Setup slack, func, ss (ns)
+     - +0.607
+     - +0.607
+   * - Hold slack, ss / ff (ns)
+     - +0.292 / +0.052
+     - +0.291 / +0.052
+   * - Setup slack, shift, ss (ns)
+     - +17.32
+     - +17.32
+   * - Clock skew (ns), latency (ns), pin slew at tt (ps)
+     - 0.333, 4.946, 123
+     - 0.343, 4.946, 123
+   * - Port skew (ns)
+     - 0.206
+     - 0.220
+   * - IR drop (% of 1.8 V), power (mW)
+     - 0.68, 223.3
+     - 0.68, 223.2
+   * - Placed cells, utilisation by sign-off's measure
+     - 58,264, 62.5%
+     - 57,936, 62.5%
+   * - ECO figures
+     -
+     - 364 added, 692 removed, 0 resized, 275 moved, 1.10%
+
+The clock pins' slew at typical, the thinnest margin in S5 (147 ps), is 123 ps
+here. The thinnest margin is now the hold slack at ff on the pixel inputs.

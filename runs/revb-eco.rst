@@ -84,3 +84,29 @@ instance). From the stage logs of commit ``a6f272f``:
 With the 4.5 ns budget the pixel inputs keep 0.701 ns of setup slack at ss, so
 revision A leaves them 1.6 ns at its own 3.6 ns budget, above the 1.2 ns that the
 plan asks for.
+
+E3: on revision A's layout of L6
+--------------------------------
+
+Revision A now repairs slew to 1.2 ns, so its output nets carry more repeaters,
+and the revision B stages repair to the same 1.2 ns. From the stage logs of
+commit ``15ef3c5``, built by ``make signoff``:
+
+::
+
+    pins: 692 repeaters and 0 diodes removed from the output nets
+    repair: 364 cells added, 0 resized, 0 moved
+    route: 1107 clock nets held
+    check_eco: added 364, removed 692, resized 0, moved 275, nets rerouted 567
+    check_eco: added, resized and moved 639 = 1.10% of the start
+    check_eco: registers, macros and the clock network are unchanged
+    timing: func  slow setup   0.551 hold   0.296 | pix_in setup   0.883 hold   0.400 | rep_out setup   1.008 hold   0.313
+    timing: func  fast setup   3.122 hold   0.082 | pix_in setup   3.122 hold   0.109 | rep_out setup   3.272 hold   0.089
+
+The hand-off's interface slack report gives the pixel inputs 1.926 ns of setup
+slack at ss in revision A, at its own 3.6 ns budget, above the 1.2 ns that the plan
+asks for, and 1.026 ns in revision B at 4.5 ns. The incremental global route of the
+repair stage reports one track over capacity on an edge that still has free
+tracks, against the 10 over which revision A's stored routes already read in the
+ECO's session. Setting the flow's layer reserve in the ECO stages changed neither
+figure, and the router finished with no violation.

@@ -66,8 +66,8 @@ The requirements plan about 80,000 cells at four lanes. Synthesis gives about
 44,000, so four lanes is the size nearest the plan; two lanes halve the lane cells
 and move further from it (see below). The layout is built at four lanes. The
 planned size is not corrected by padding or cutting: the floorplan keeps the
-plan's macro rows, and the starting utilization stays open at 26.1%
-(``signoff/pending``).
+plan's macro rows, and the starting utilization stays open (26.6% placed in run L6,
+``signoff/pending``).
 
 Two lanes
 ---------
