@@ -84,13 +84,14 @@ layout run that covers the finding. Bench runs are the ``+test=`` entries of
        meets it, and a narrow weight-table bus.
      - ``runs/reva-channels.rst``, ``runs/reva-routing.rst`` and
        ``runs/revb-eco.rst``. Revision A's global route ends with no overflow,
-       also after repair, and detailed routing with no violation (run L5)
+       also after repair, and detailed routing with no violation (run L6)
    * - DR-10
      - LONG0 and LONG5 had pins facing the core edge, with no room to route them.
      - High
      - A routing gap of at least 25 um under a hard placement blockage at each end.
-     - ``scripts/check_floorplan.py`` (``end_gaps``, ``end_gaps_blocked``), and
-       sign-off ``routing`` with no opens
+     - ``scripts/check_floorplan.py`` (``end_gaps``, ``end_gaps_blocked``),
+       run L6 (no global-route overflow, no router violation) and sign-off
+       ``routing`` with no opens (run S8)
    * - DR-11
      - A start of frame on the first edges after ``pix_rst_n`` was lost with its
        frame.
