@@ -29,37 +29,25 @@ bench:
 include tools/bench_l2.mk
 
 # Synthesis, redone when the RTL, constraints or script change
-$(SBR_BUILD)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
+# One run: its folder under the project and the settings it passes to the synthesis script. The flat run at four
+# lanes feeds the layout; the others count cells by unit (every module kept) and at two lanes.
+define synthesis_run
+$(CURDIR)/$(1)/inputs.sha: FORCE
+	@$$(STAMP) $$@ $$(RTL) constraints/sbr_func.sdc $$(SYNTH_SCRIPT) design.json
 
-$(SBR_BUILD)/synth/sbr.v: $(SBR_BUILD)/synth/inputs.sha
-	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+$(CURDIR)/$(1)/sbr.v: $(CURDIR)/$(1)/inputs.sha
+	$(2) $$(SYNTH) $$(SYNTH_SCRIPT) $(1) $$(THREADS) $$(RTL) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+endef
+
+L2_BUILD := build/sbr_l2
+$(eval $(call synthesis_run,$(BUILD)/synth,))
+$(eval $(call synthesis_run,$(BUILD)/units,SBR_KEEP_MODULES=1))
+$(eval $(call synthesis_run,$(L2_BUILD)/synth,SBR_LANES=2))
+$(eval $(call synthesis_run,$(L2_BUILD)/units,SBR_LANES=2 SBR_KEEP_MODULES=1))
 
 synth: $(SBR_BUILD)/synth/sbr.v
 
-# Synthesis with every module kept, for the cell counts by unit
-$(SBR_BUILD)/units/inputs.sha: FORCE
-	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
-
-$(SBR_BUILD)/units/sbr.v: $(SBR_BUILD)/units/inputs.sha
-	SBR_KEEP_MODULES=1 $(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/units $(THREADS) $(RTL) > $(BUILD)/units/synth.log 2>&1 \
-	  || (tail -30 $(BUILD)/units/synth.log; exit 1)
-
 synth-units: $(SBR_BUILD)/units/sbr.v
-
-# Synthesis at two lanes, flat and with every module kept
-L2_BUILD := build/sbr_l2
-
-$(CURDIR)/$(L2_BUILD)/%/inputs.sha: FORCE
-	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
-
-$(CURDIR)/$(L2_BUILD)/synth/sbr.v: $(CURDIR)/$(L2_BUILD)/synth/inputs.sha
-	SBR_LANES=2 $(SYNTH) $(SYNTH_SCRIPT) $(L2_BUILD)/synth $(THREADS) $(RTL) > $(L2_BUILD)/synth/synth.log 2>&1 \
-	  || (tail -30 $(L2_BUILD)/synth/synth.log; exit 1)
-
-$(CURDIR)/$(L2_BUILD)/units/sbr.v: $(CURDIR)/$(L2_BUILD)/units/inputs.sha
-	SBR_LANES=2 SBR_KEEP_MODULES=1 $(SYNTH) $(SYNTH_SCRIPT) $(L2_BUILD)/units $(THREADS) $(RTL) \
-	  > $(L2_BUILD)/units/synth.log 2>&1 || (tail -30 $(L2_BUILD)/units/synth.log; exit 1)
 
 synth-l2: $(CURDIR)/$(L2_BUILD)/synth/sbr.v
 
@@ -92,8 +80,8 @@ picture: $(SBR_BUILD)/final/sbr.odb
 
 # Congestion map of revision A's global route for runs/: cell density, macros and the gcell edges over capacity
 congestion-map: $(SBR_BUILD)/global_route/sbr.odb
-	$(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/global_route runs/sbr_reva_congestion.png $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	  $(BUILD)/views/$(SRAM).lef
+	$(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/global_route runs/sbr_reva_congestion.png \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/views/$(SRAM).lef
 
 # Checks of the placed and routed design against the floorplan and flow targets
 check-floorplan: $(SBR_BUILD)/place/sbr.odb
