@@ -48,17 +48,21 @@ if {[dict size $macros] != 13} {
 }
 
 # Band sizes
-# The north row fixes the width: seven macros, six channels and a routing gap at each end. The centre strip takes the
-# height that brings the cells, with their scan flops, to the starting utilization, but no less than 250 um: at 200 um
-# the lanes' wiring along the strip overflowed in global routing.
-set core_width [expr {9130 * $site_width}]
-set end_gap 30.0
-set north_channel [expr {($core_width - 2 * $end_gap - 7 * $macro_width) / 6}]
-set south_channel 90.0
-set north_strip 30.0
-set south_strip 120.0
-set corridor 90.0
-set repeater_rows 2
+# The north row fixes the width: seven macros, six channels sized for the nets that cross the row, and a routing gap
+# at each end for the side pins of LONG0 and LONG5. The south row stands in three pairs, with a narrow gap inside each
+# pair for the facing side pins, which leaves four lane zones of equal width: one at each end and two between the
+# pairs. The core height brings the cells, with their scan flops, to the starting utilization, and the centre strip
+# takes what the other bands leave.
+set end_gap 25.0
+set north_channel 40.0
+set pair_gap 16.0
+set core_width [expr {ceil((7 * $macro_width + 6 * $north_channel + 2 * $end_gap) / $site_width) * $site_width}]
+set lane_zone [expr {($core_width - 6 * $macro_width - 3 * $pair_gap) / 4}]
+set north_strip 40.0
+set south_strip 90.0
+set corridor 70.0
+set repeater_rows 1
+set macro_halo 5.0
 set target_utilization 0.55
 
 set cell_area 0.0
@@ -73,13 +77,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set corridor_block [expr {$corridor - 2 * $repeater_rows * $row_height}]
-set gap_area [expr {2 * $end_gap * $macro_height}]
+set gap_area [expr {2 * $end_gap * ($macro_height + 2 * $macro_halo) + 3 * $pair_gap * $macro_height}]
 set fixed_area [expr {13 * $macro_width * $macro_height + $corridor_block * $core_width + $gap_area}]
-set core_height [expr {($cell_area / $target_utilization + $fixed_area) / $core_width}]
-set centre_strip [expr {$core_height - $north_strip - $south_strip - 2 * $macro_height}]
-set centre_strip [expr {min(max($centre_strip, 250.0), 400.0)}]
-set rows [expr {int(ceil(($north_strip + $south_strip + 2 * $macro_height + $centre_strip) / $row_height))}]
+set rows [expr {int(floor(($cell_area / $target_utilization + $fixed_area) / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+set centre_strip [expr {$core_height - $north_strip - $south_strip - 2 * $macro_height}]
 
 # Outline
 # The die margin holds the pins and the ends of the top straps, and keeps the core on the site grid.
@@ -118,20 +120,21 @@ foreach slot $north_row index [lsearch -all $north_row *] {
   place_sram [dict get $macros $slot] $x $north_y MX
 }
 
-# South row, upright and centred, leaving end zones for the lane ends and the registers
+# South row, upright, in three pairs with a lane zone at each end and between the pairs
 set south_top [top_on_grid [expr {$core_y0 + $south_strip + $macro_height}]]
 set south_y [expr {$south_top - $macro_height}]
-set south_pitch [expr {$macro_width + $south_channel}]
-set south_length [expr {6 * $macro_width + 5 * $south_channel}]
-set south_x0 [expr {$core_x0 + ($core_width - $south_length) / 2}]
 foreach slot $south_row index [lsearch -all $south_row *] {
-  set x [on_sites [expr {$south_x0 + $index * $south_pitch}]]
-  place_sram [dict get $macros $slot] $x $south_y R0
+  set pair [expr {$index / 2}]
+  set x [expr {$core_x0 + ($pair + 1) * $lane_zone + $pair * (2 * $macro_width + $pair_gap)}]
+  if {$index % 2} {
+    set x [expr {$x + $macro_width + $pair_gap}]
+  }
+  place_sram [dict get $macros $slot] [on_sites $x] $south_y R0
 }
 
 # Rows around the macros
-# The halo keeps cells clear of the macros' pin faces, so every pin has room for its escape.
-set macro_halo 8.0
+# The halo keeps cells clear of the macros' pin faces, so every pin has room for its escape. The pins sit on met3 and
+# met4, above the cells' met1, so a few microns are enough.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # Keep-outs
@@ -172,27 +175,24 @@ set gap_y1 [expr {min($north_top + $macro_halo, $core_y1)}]
 hard_keepout $core_x0 $gap_y0 [expr {[$west_macro xMin] / double($dbu)}] $gap_y1
 hard_keepout [expr {[$east_macro xMax] / double($dbu)}] $gap_y0 $core_x1 $gap_y1
 
-# Output corridor along the south edge, with repeater rows left open along both of its edges
+# Output corridor along the south edge, with a repeater row left open along both of its edges
 set corridor_y0 [expr {$core_y0 + $repeater_rows * $row_height}]
 set corridor_y1 [expr {$core_y0 + $corridor - $repeater_rows * $row_height}]
 hard_keepout $core_x0 $corridor_y0 $core_x1 $corridor_y1
 
-# South channels
-# The placer otherwise fills the south channels with lane logic, and the wires that run down them to the south strip
-# then overflow in global routing. Soft blockages keep the channels for wires and buffers. Their lowest 110 um stay
-# open, because the output registers of lanes 1 and 2 sit at the channel mouths.
-foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+# Gaps inside the south pairs
+# They hold only the escapes of the facing side pins.
+foreach left {SHORT0 SHORT2 SHORT4} right {SHORT1 SHORT3 SHORT5} {
   set x0 [expr {[[[dict get $macros $left] getBBox] xMax] / double($dbu)}]
   set x1 [expr {[[[dict get $macros $right] getBBox] xMin] / double($dbu)}]
-  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$south_y + 110}]] [to_dbu $x1] [to_dbu $south_top]]
-  $blockage setSoft
+  hard_keepout $x0 $south_y $x1 $south_top
 }
 
 # Top corners of the south row
-# Wires from the centre strip to the end zones, the channels and the south strip bend round the top corners of the
-# south macros, where a gcell is partly macro and holds few tracks. The placer packed lane logic up to those corners
-# and global routing overflowed there, so a soft blockage 60 um square is centred on each top corner.
-set corner_size 60.0
+# Wires from the centre strip to the lane zones and the south strip bend round the top corners of the south macros,
+# where a gcell is partly macro and holds few tracks. Where the placer packed lane logic up to those corners, global
+# routing overflowed, so a soft blockage 40 um square is centred on each top corner.
+set corner_size 40.0
 foreach name $south_row {
   set box [[dict get $macros $name] getBBox]
   set y [expr {[$box yMax] / double($dbu)}]
@@ -347,9 +347,8 @@ dict for {slot macro} $macros {
   add_region write_$slot $x0 $y0 $x1 $y1 [dict get $write_drivers [$macro getName]]
 }
 
-# Output registers sit where their lane meets the corridor: lanes 0 and 3 in the end zones, lanes 1 and 2 at the mouth
-# of the south channel nearest the lane's middle. The bus then runs along the corridor to either end of the die without
-# moving a register.
+# Output registers sit in their lane's zone, next to the corridor. The bus then runs along the corridor to either end
+# of the die without moving a register.
 set output_registers [dict create]
 for {set bit 0} {$bit < $lanes * $output_bits} {incr bit} {
   set net [[$block findBTerm "rep_out_data\[$bit\]"] getNet]
@@ -360,33 +359,22 @@ for {set bit 0} {$bit < $lanes * $output_bits} {incr bit} {
   dict lappend output_registers [expr {$bit / $output_bits}] [$driver getInst]
 }
 set zone_y0 [expr {$core_y0 + $corridor}]
-set zone_y1 [expr {$south_y - $macro_halo}]
-set mouth_depth 120.0
-set first_short [[dict get $macros SHORT0] getBBox]
-set last_short [[dict get $macros SHORT5] getBBox]
-add_region output_lane0 $core_x0 $zone_y0 [expr {[$first_short xMin] / double($dbu) - $macro_halo}] $zone_y1 \
-  [dict get $output_registers 0]
-foreach lane {1 2} {
-  set lane_middle [expr {$core_x0 + ($lane + 0.5) * $core_width / $lanes}]
-  set nearest {}
-  foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
-    set x0 [expr {[[[dict get $macros $left] getBBox] xMax] / double($dbu) + $macro_halo}]
-    set x1 [expr {[[[dict get $macros $right] getBBox] xMin] / double($dbu) - $macro_halo}]
-    set offset [expr {abs(($x0 + $x1) / 2 - $lane_middle)}]
-    if {$nearest eq "" || $offset < [lindex $nearest 0]} {
-      set nearest [list $offset $x0 $x1]
-    }
-  }
-  lassign $nearest offset x0 x1
-  add_region output_lane$lane $x0 $zone_y0 $x1 [expr {$zone_y0 + $mouth_depth}] [dict get $output_registers $lane]
+set zone_y1 [expr {$zone_y0 + 120.0}]
+set zone_edges [list $core_x0]
+foreach {left right} {SHORT1 SHORT2 SHORT3 SHORT4} {
+  lappend zone_edges [expr {[[[dict get $macros $left] getBBox] xMax] / double($dbu) + $macro_halo}] \
+    [expr {[[[dict get $macros $right] getBBox] xMin] / double($dbu) - $macro_halo}]
 }
-add_region output_lane3 [expr {[$last_short xMax] / double($dbu) + $macro_halo}] $zone_y0 $core_x1 $zone_y1 \
-  [dict get $output_registers 3]
+set zone_edges [linsert $zone_edges 1 [expr {[[[dict get $macros SHORT0] getBBox] xMin] / double($dbu) - $macro_halo}]]
+lappend zone_edges [expr {[[[dict get $macros SHORT5] getBBox] xMax] / double($dbu) + $macro_halo}] $core_x1
+foreach lane {0 1 2 3} {x0 x1} $zone_edges {
+  add_region output_lane$lane $x0 $zone_y0 $x1 $zone_y1 [dict get $output_registers $lane]
+}
 
 # Summary
 set free_area [expr {$core_width * $core_height - $fixed_area}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" $die_x1 $die_y1 $core_width $core_height $core_x0 $core_y0]
-puts [format "floorplan: north channels %.2f um, south channels %.2f um, centre strip %.2f um" $north_channel $south_channel [expr {$north_y - $south_top}]]
+puts [format "floorplan: north channels %.2f um, lane zones %.2f um, centre strip %.2f um" $north_channel $lane_zone [expr {$north_y - $south_top}]]
 puts [format "floorplan: cell area with scan flops %.0f um2, utilization %.1f%%" $cell_area [expr {100 * $cell_area / $free_area}]]
 foreach slot [concat $north_row $south_row] {
   set inst [dict get $macros $slot]

@@ -9,10 +9,22 @@ hook after_load
 set block [ord::get_db_block]
 
 # First placement, for the scan chain order
-# The macros leave the cells a quarter of the free core at most, so a target density of one half spreads the lanes over
-# the centre strip, the channels and the end zones while keeping each lane's stages together.
+# The target density sits ten points above the cells' share of the rows, so the lanes spread over the centre strip and
+# their zones without piling up at the macro edges.
 pad_cells
-set density 0.5
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set density [expr {min(0.9, $placed_area / $row_area + 0.1)}]
+puts [format "place: cells take %.1f%% of the rows, target density %.2f" [expr {100 * $placed_area / $row_area}] $density]
 global_placement -density $density {*}[extra_options global_placement]
 
 # Scan chains, stitched by location

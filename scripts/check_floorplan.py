@@ -74,7 +74,7 @@ if len(macros) != 13:
     sys.exit(f"check_floorplan: expected 13 macros, found {sorted(macros)}")
 
 
-def row_check(row, orientation, least_channel, name):
+def row_check(row, orientation, least_channels, name):
     placed = sorted(row, key=lambda slot: macros[slot][0][0])
     item(f"{name}_order", placed == row, " ".join(placed))
     heights = {macros[slot][0][1] for slot in row}
@@ -85,12 +85,15 @@ def row_check(row, orientation, least_channel, name):
     item(f"{name}_fixed", fixed <= {"FIXED", "FIRM"}, " ".join(sorted(fixed)))
     xs = [macros[slot][0][0] for slot in row]
     channels = [xs[i + 1] - xs[i] - SRAM_SIZE[0] for i in range(len(xs) - 1)]
-    item(f"{name}_channels", min(channels) >= least_channel, f"narrowest {min(channels):.1f} um, at least {least_channel}")
+    short = [f"{width:.1f} < {least}" for width, least in zip(channels, least_channels) if width < least]
+    item(f"{name}_channels", len(channels) == len(least_channels) and not short,
+         " ".join(f"{width:.1f}" for width in channels) + (f" um ({', '.join(short)})" if short else " um"))
     return xs
 
 
-north_x = row_check(NORTH_ROW, "FS", 90.0, "north_row")
-south_x = row_check(SOUTH_ROW, "N", 60.0, "south_row")
+# North channels of 40 um, south pairs with a 16 um gap and lane zones of 180 um between the pairs
+north_x = row_check(NORTH_ROW, "FS", [35.0] * 6, "north_row")
+south_x = row_check(SOUTH_ROW, "N", [12.0, 150.0, 12.0, 150.0, 12.0], "south_row")
 north_y = macros["long0"][0][1]
 south_y = macros["short0"][0][1]
 item("rows_north_above_south", north_y > south_y + SRAM_SIZE[1], f"north y {north_y:.1f}, south y {south_y:.1f}")
