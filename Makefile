@@ -11,7 +11,7 @@ STAMP := scripts/stamp.sh
 comma := ,
 
 .PHONY: all cases model-test bench bench-l2 synth synth-units synth-l2 synth-l2-units signoff ci early check-floorplan check-flow \
-  clock-report picture congestion-map FORCE
+  clock-report hold-classes picture congestion-map FORCE
 
 all: layout
 
@@ -120,6 +120,14 @@ signoff:
 	$(MAKE) scan-sim SCAN_NETLIST=build/sbr_revb/final/sbr.v SCAN_SIM_DIR=build/sbr_revb/scan_sim
 	$(MAKE) equiv EQUIV_NETLIST=build/sbr_revb/final/sbr.v
 	$(MAKE) handoff
+
+# Hold cells of the clock tree and global route stages by endpoint class
+hold-classes: $(SBR_BUILD)/global_route/sbr.odb
+	cd $(CURDIR) && for stage in cts global_route; do \
+	  HOLD_STAGE=$$stage $(PNR_RUN) flow/hold_classes.tcl > $(SBR_BUILD)/$$stage/hold_classes.log 2>&1 \
+	    || { tail -5 $(SBR_BUILD)/$$stage/hold_classes.log; exit 1; }; \
+	  cat $(SBR_BUILD)/$$stage/hold_classes.txt; \
+	done
 
 # Skew, insertion delay and mean arrivals of the routed clock trees
 clock-report: $(SBR_BUILD)/final/sbr.odb

@@ -77,6 +77,10 @@ proc read_constraints {} {
   }
 }
 
+# Hold repair margin by stage, in ns
+set hold_margin(cts) 0.1
+set hold_margin(global_route) 0.05
+
 # Wire values for estimates
 # Clock nets route on met3 across and met4 along, so clock estimates take each layer's values by direction (those of
 # the platform's layer table) rather than met3's for both. With met3's alone the pix_clk tree read about 0.3 ns later
