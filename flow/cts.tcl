@@ -119,7 +119,7 @@ report_clock_skew -hold
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0.1 {*}[extra_options repair_timing]
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin(cts) {*}[extra_options repair_timing]
+repair_timing -hold -hold_margin $hold_margin(cts) {*}[extra_options repair_timing] {*}[extra_options repair_timing_hold]
 set cells_hold [llength [$block getInsts]]
 puts "cts: setup repair added [expr {$cells_setup - $cells_before}] cells, hold repair [expr {$cells_hold - $cells_setup}]"
 pad_cells

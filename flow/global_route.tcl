@@ -31,7 +31,7 @@ report_stage global_route_before_repair none
 global_route -start_incremental
 repair_design {*}[extra_options repair_design]
 repair_timing -setup -setup_margin 0.05 {*}[extra_options repair_timing]
-repair_timing -hold -hold_margin $hold_margin(global_route) {*}[extra_options repair_timing]
+repair_timing -hold -hold_margin $hold_margin(global_route) {*}[extra_options repair_timing] {*}[extra_options repair_timing_hold]
 detailed_placement
 global_route -end_incremental
 
