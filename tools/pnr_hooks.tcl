@@ -15,3 +15,7 @@ proc ::pnr_hook::after_route {} {
   repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
+
+# Hold repair pads only the ends under the stage's margin. By default it also pads ends that already meet the margin,
+# which at the global route took 3,215 cells for 15 ends under 0.05 ns.
+set ::pnr_options(repair_timing_hold) {-hold_missed_only}
