@@ -43,6 +43,26 @@ proc stitch_clock_root {net} {
   return $::stitch_roots($name)
 }
 
+# Clock gate behind a clock net, through buffers and inverters; empty where the net comes from the port ungated
+proc stitch_clock_gate {net} {
+  set name [$net getName]
+  if {[info exists ::stitch_gates($name)]} {
+    return $::stitch_gates($name)
+  }
+  set gate ""
+  set driver [$net getFirstOutput]
+  if {[$net getBTermCount] == 0 && $driver != "NULL"} {
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] == "GCLK"} {
+      set gate [$inst getName]
+    } else {
+      set gate [stitch_clock_gate [[$inst getFirstInput] getNet]]
+    }
+  }
+  set ::stitch_gates($name) $gate
+  return $gate
+}
+
 proc stitch_has_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -216,7 +236,7 @@ foreach inst [$::stitch_block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend domains $port [list $inst $x $y [expr {$edge ^ $inverted}]]
+  dict lappend domains $port [list $inst $x $y [expr {$edge ^ $inverted}] [stitch_clock_gate [$clock getNet]]]
   incr flop_count
 }
 
@@ -310,6 +330,36 @@ if {$pin_order != {}} {
 }
 lappend bands $config
 
+# One clock-gate domain after another
+# A shift path between two domains has little common clock path, so the derates on both branches of the tree leave
+# it short of hold at ff. Each domain of the band is therefore walked whole before the next, the nearest first, and
+# the chain crosses between domains a few times only.
+proc stitch_by_gate {records start} {
+  set groups [dict create]
+  foreach record $records {
+    dict lappend groups [lindex $record 4] $record
+  }
+  set ordered {}
+  while {[dict size $groups] > 0} {
+    lassign $start x y
+    set nearest ""
+    dict for {gate members} $groups {
+      foreach record $members {
+        set distance [expr {abs([lindex $record 1] - $x) + abs([lindex $record 2] - $y)}]
+        if {$nearest == "" || $distance < $nearest_distance} {
+          set nearest $gate
+          set nearest_distance $distance
+        }
+      }
+    }
+    set walk [stitch_order [dict get $groups $nearest] $start]
+    dict unset groups $nearest
+    lappend ordered {*}$walk
+    set start [lrange [lindex $walk end] 1 2]
+  }
+  return $ordered
+}
+
 # Falling-edge flops go first, where they take a bit half a cycle before the
 # rising-edge flops behind them.
 set chains {}
@@ -330,12 +380,12 @@ foreach band $bands {
       lappend rising $record
     }
   }
-  set falling [stitch_order $falling $start]
+  set falling [stitch_by_gate $falling $start]
   if {$falling != {}} {
     set start [lrange [lindex $falling end] 1 2]
   }
   set order {}
-  foreach record [concat $falling [stitch_order $rising $start]] {
+  foreach record [concat $falling [stitch_by_gate $rising $start]] {
     set name [[lindex $record 0] getName]
     if {[info exists ahead($name)]} {
       lappend order [lindex $ahead($name) 0]
@@ -409,17 +459,28 @@ set chain 0
 foreach order $chains {
   set wire 0.0
   set last ""
+  set crossings 0
+  set last_gate ""
   foreach inst $order {
     set box [$inst getBBox]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin == "NULL"} {
+      set clock_pin [$inst findITerm CLK_N]
+    }
+    set gate [stitch_clock_gate [$clock_pin getNet]]
     if {$last != ""} {
       set wire [expr {$wire + abs([$box xMin] - [$last xMin]) + abs([$box yMin] - [$last yMin])}]
+      if {$gate != $last_gate} {
+        incr crossings
+      }
     }
     set last $box
+    set last_gate $gate
   }
   set clock [expr {$chain == $config_chain ? "cfg_clk" : "pix_clk"}]
   puts $stream "# chain $chain $clock length [llength $order]"
-  puts [format "scan_stitch: chain %d on %s, %d flops, %.1f mm between flops" \
-    $chain $clock [llength $order] [expr {$wire / $::stitch_dbu / 1000.0}]]
+  puts [format "scan_stitch: chain %d on %s, %d flops, %.1f mm between flops, %d clock-gate domain crossings" \
+    $chain $clock [llength $order] [expr {$wire / $::stitch_dbu / 1000.0}] $crossings]
   incr chain
 }
 set chain 0
