@@ -51,8 +51,8 @@ if {[dict size $macros] != 13} {
 # The north row fixes the width: seven macros, six channels sized for the nets that cross the row, and a routing gap
 # at each end for the side pins of LONG0 and LONG5. The south row stands in three pairs, with a narrow gap inside each
 # pair for the facing side pins, which leaves four lane zones of equal width: one at each end and two between the
-# pairs. The core height brings the cells, with their scan flops, to the starting utilization, and the centre strip
-# takes what the other bands leave.
+# pairs. The core takes as many rows as the specification's outline of 3.88 mm2 allows, and the centre strip what the
+# other bands leave. The placed cells then fill 55% of the core less macros and hard blockages.
 set end_gap 25.0
 set north_channel 40.0
 set pair_gap 16.0
@@ -62,8 +62,8 @@ set north_strip 40.0
 set south_strip 90.0
 set corridor 70.0
 set repeater_rows 1
-set macro_halo 5.0
-set target_utilization 0.55
+set macro_halo 3.0
+set die_area_limit 3.88e6
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -79,14 +79,14 @@ foreach inst [$block getInsts] {
 set corridor_block [expr {$corridor - 2 * $repeater_rows * $row_height}]
 set gap_area [expr {2 * $end_gap * ($macro_height + 2 * $macro_halo) + 3 * $pair_gap * $macro_height}]
 set fixed_area [expr {13 * $macro_width * $macro_height + $corridor_block * $core_width + $gap_area}]
-set rows [expr {int(floor(($cell_area / $target_utilization + $fixed_area) / $core_width / $row_height))}]
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set rows [expr {int(floor(($die_area_limit / ($core_width + 2 * $margin_x) - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set centre_strip [expr {$core_height - $north_strip - $south_strip - 2 * $macro_height}]
 
 # Outline
 # The die margin holds the pins and the ends of the top straps, and keeps the core on the site grid.
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -332,6 +332,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^(din0|wmask0)} [[[lindex $loads 0] getMTerm] getName]]} continue
   dict lappend write_drivers [lindex $targets 0] $inst
 }
+# The placer keeps every other cell out of a region, so each region is only a few rows deep.
+set write_rows 3
 dict for {slot macro} $macros {
   if {![dict exists $write_drivers [$macro getName]]} continue
   set box [$macro getBBox]
@@ -339,10 +341,10 @@ dict for {slot macro} $macros {
   set x1 [expr {[$box xMax] / double($dbu)}]
   if {[$macro getOrient] eq "MX"} {
     set y0 [expr {[$box yMax] / double($dbu) + $macro_halo}]
-    set y1 $core_y1
+    set y1 [expr {$y0 + $write_rows * $row_height}]
   } else {
-    set y0 [expr {$core_y0 + $corridor}]
     set y1 [expr {[$box yMin] / double($dbu) - $macro_halo}]
+    set y0 [expr {$y1 - $write_rows * $row_height}]
   }
   add_region write_$slot $x0 $y0 $x1 $y1 [dict get $write_drivers [$macro getName]]
 }
@@ -359,7 +361,7 @@ for {set bit 0} {$bit < $lanes * $output_bits} {incr bit} {
   dict lappend output_registers [expr {$bit / $output_bits}] [$driver getInst]
 }
 set zone_y0 [expr {$core_y0 + $corridor}]
-set zone_y1 [expr {$zone_y0 + 120.0}]
+set zone_y1 [expr {$zone_y0 + 10 * $row_height}]
 set zone_edges [list $core_x0]
 foreach {left right} {SHORT1 SHORT2 SHORT3 SHORT4} {
   lappend zone_edges [expr {[[[dict get $macros $left] getBBox] xMax] / double($dbu) + $macro_halo}] \
@@ -370,6 +372,96 @@ lappend zone_edges [expr {[[[dict get $macros SHORT5] getBBox] xMax] / double($d
 foreach lane {0 1 2 3} {x0 x1} $zone_edges {
   add_region output_lane$lane $x0 $zone_y0 $x1 $zone_y1 [dict get $output_registers $lane]
 }
+
+# Lane regions
+# The four lanes share little logic, but synthesis merged the decoders that load their weight tables, and the placer
+# then pulled all four tables together at the middle of the die, whose wiring across the die overflowed global routing
+# many times over. Each lane's cells are therefore held in the quarter of the centre strip under its pixel pins and
+# in its lane zone, above the output registers, during global placement. Only registers carry their lane in the name,
+# so the other cells take a lane from their neighbours: every cell joins the nearest labelled cells over nets of 16
+# pins or fewer, and a cell that meets two lanes, or a lane and other logic, stays outside. Registers of other units,
+# macros and ports are the other logic.
+set label [dict create]
+set unlabelled {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[regexp {^gen_lane\\?\[(\d)\\?\]} $name -> index] && [is_register $inst]} {
+    dict set label $name $index
+  } elseif {[$master isBlock] || [is_register $inst] || [$inst getRegion] ne "NULL"} {
+    dict set label $name other
+  } elseif {![$master isFiller] && [$master getType] eq "CORE"} {
+    lappend unlabelled $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $unlabelled {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+    if {[llength [$net getBTerms]] > 0} {
+      lappend names ""
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend names [[$other getInst] getName]
+      }
+    }
+  }
+  dict set neighbours [$inst getName] [lsort -unique $names]
+}
+while {[llength $unlabelled] > 0} {
+  set found {}
+  set remaining {}
+  foreach inst $unlabelled {
+    set name [$inst getName]
+    set seen {}
+    foreach other [dict get $neighbours $name] {
+      if {$other eq ""} {
+        lappend seen other
+      } elseif {[dict exists $label $other]} {
+        lappend seen [dict get $label $other]
+      }
+    }
+    set seen [lsort -unique $seen]
+    if {[llength $seen] == 0} {
+      lappend remaining $inst
+    } elseif {[llength $seen] == 1} {
+      lappend found $name [lindex $seen 0]
+    } else {
+      lappend found $name other
+    }
+  }
+  if {[llength $found] == 0} break
+  foreach {name value} $found {
+    dict set label $name $value
+  }
+  set unlabelled $remaining
+}
+
+set centre_y0 [expr {$south_top + $macro_halo}]
+set centre_y1 [expr {$north_y - $macro_halo}]
+foreach lane {0 1 2 3} {x0 x1} $zone_edges {
+  set region [odb::dbRegion_create $block lane$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [to_dbu [expr {$core_x0 + $lane * $core_width / $lanes}]] [to_dbu $centre_y0] \
+    [to_dbu [expr {$core_x0 + ($lane + 1) * $core_width / $lanes}]] [to_dbu $centre_y1]
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $zone_y1] [to_dbu $x1] [to_dbu $south_top]
+  set count 0
+  set area 0.0
+  dict for {name value} $label {
+    if {$value ne $lane} continue
+    set inst [$block findInst $name]
+    if {[$inst getRegion] ne "NULL"} continue
+    $region addInst $inst
+    incr count
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+  }
+  puts [format "floorplan: region %-16s %5d cells, %.0f um2, in the centre strip and its lane zone" lane$lane $count $area]
+}
+puts [format "floorplan: %d cells outside the lanes, %d not reached" \
+  [llength [lsearch -all [dict values $label] other]] [llength $unlabelled]]
 
 # Summary
 set free_area [expr {$core_width * $core_height - $fixed_area}]

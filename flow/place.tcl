@@ -79,6 +79,13 @@ foreach name $port_buffers {
 global_placement -skip_initial_place -timing_driven -routability_driven -density $density \
   {*}[extra_options global_placement]
 
+# Regions
+# They only hold the lanes, the write drivers and the output registers together during global placement. Later repair
+# and clock buffers would belong to none of them and be pushed out of their boxes, so the regions go here.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Electrical repair
 # Slew, capacitance and fanout, which also gives scan_en its buffer tree.
 estimate_parasitics -placement
