@@ -59,8 +59,8 @@ set pair_gap 16.0
 set core_width [expr {ceil((7 * $macro_width + 6 * $north_channel + 2 * $end_gap) / $site_width) * $site_width}]
 set lane_zone [expr {($core_width - 6 * $macro_width - 3 * $pair_gap) / 4}]
 set north_strip 40.0
-set south_strip 90.0
-set corridor 70.0
+set south_strip 75.0
+set corridor 55.0
 set repeater_rows 1
 set macro_halo 3.0
 set die_area_limit 3.88e6
@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set corridor_block [expr {$corridor - 2 * $repeater_rows * $row_height}]
-set gap_area [expr {2 * $end_gap * ($macro_height + 2 * $macro_halo) + 3 * $pair_gap * $macro_height}]
+set gap_area [expr {2 * $end_gap * ($macro_height + 2 * $macro_halo) + (6 * $north_channel + 3 * $pair_gap) * $macro_height}]
 set fixed_area [expr {13 * $macro_width * $macro_height + $corridor_block * $core_width + $gap_area}]
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
@@ -180,28 +180,20 @@ set corridor_y0 [expr {$core_y0 + $repeater_rows * $row_height}]
 set corridor_y1 [expr {$core_y0 + $corridor - $repeater_rows * $row_height}]
 hard_keepout $core_x0 $corridor_y0 $core_x1 $corridor_y1
 
+# North channels
+# They carry the pixel data down to the lanes and the clip flags up to the CLIP write drivers, and are kept for wires.
+foreach left [lrange $north_row 0 end-1] right [lrange $north_row 1 end] {
+  set x0 [expr {[[[dict get $macros $left] getBBox] xMax] / double($dbu)}]
+  set x1 [expr {[[[dict get $macros $right] getBBox] xMin] / double($dbu)}]
+  hard_keepout $x0 $north_y $x1 $north_top
+}
+
 # Gaps inside the south pairs
 # They hold only the escapes of the facing side pins.
 foreach left {SHORT0 SHORT2 SHORT4} right {SHORT1 SHORT3 SHORT5} {
   set x0 [expr {[[[dict get $macros $left] getBBox] xMax] / double($dbu)}]
   set x1 [expr {[[[dict get $macros $right] getBBox] xMin] / double($dbu)}]
   hard_keepout $x0 $south_y $x1 $south_top
-}
-
-# Top corners of the south row
-# Wires from the centre strip to the lane zones and the south strip bend round the top corners of the south macros,
-# where a gcell is partly macro and holds few tracks. Where the placer packed lane logic up to those corners, global
-# routing overflowed, so a soft blockage 40 um square is centred on each top corner.
-set corner_size 40.0
-foreach name $south_row {
-  set box [[dict get $macros $name] getBBox]
-  set y [expr {[$box yMax] / double($dbu)}]
-  foreach x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
-    set half [expr {$corner_size / 2}]
-    set blockage [odb::dbBlockage_create $block [to_dbu [expr {$x - $half}]] [to_dbu [expr {$y - $half}]] \
-      [to_dbu [expr {$x + $half}]] [to_dbu [expr {$y + $half}]]]
-    $blockage setSoft
-  }
 }
 
 # Taps
@@ -372,96 +364,6 @@ lappend zone_edges [expr {[[[dict get $macros SHORT5] getBBox] xMax] / double($d
 foreach lane {0 1 2 3} {x0 x1} $zone_edges {
   add_region output_lane$lane $x0 $zone_y0 $x1 $zone_y1 [dict get $output_registers $lane]
 }
-
-# Lane regions
-# The four lanes share little logic, but synthesis merged the decoders that load their weight tables, and the placer
-# then pulled all four tables together at the middle of the die, whose wiring across the die overflowed global routing
-# many times over. Each lane's cells are therefore held in the quarter of the centre strip under its pixel pins and
-# in its lane zone, above the output registers, during global placement. Only registers carry their lane in the name,
-# so the other cells take a lane from their neighbours: every cell joins the nearest labelled cells over nets of 16
-# pins or fewer, and a cell that meets two lanes, or a lane and other logic, stays outside. Registers of other units,
-# macros and ports are the other logic.
-set label [dict create]
-set unlabelled {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[regexp {^gen_lane\\?\[(\d)\\?\]} $name -> index] && [is_register $inst]} {
-    dict set label $name $index
-  } elseif {[$master isBlock] || [is_register $inst] || [$inst getRegion] ne "NULL"} {
-    dict set label $name other
-  } elseif {![$master isFiller] && [$master getType] eq "CORE"} {
-    lappend unlabelled $inst
-  }
-}
-set neighbours [dict create]
-foreach inst $unlabelled {
-  set names {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
-    if {[llength [$net getBTerms]] > 0} {
-      lappend names ""
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lappend names [[$other getInst] getName]
-      }
-    }
-  }
-  dict set neighbours [$inst getName] [lsort -unique $names]
-}
-while {[llength $unlabelled] > 0} {
-  set found {}
-  set remaining {}
-  foreach inst $unlabelled {
-    set name [$inst getName]
-    set seen {}
-    foreach other [dict get $neighbours $name] {
-      if {$other eq ""} {
-        lappend seen other
-      } elseif {[dict exists $label $other]} {
-        lappend seen [dict get $label $other]
-      }
-    }
-    set seen [lsort -unique $seen]
-    if {[llength $seen] == 0} {
-      lappend remaining $inst
-    } elseif {[llength $seen] == 1} {
-      lappend found $name [lindex $seen 0]
-    } else {
-      lappend found $name other
-    }
-  }
-  if {[llength $found] == 0} break
-  foreach {name value} $found {
-    dict set label $name $value
-  }
-  set unlabelled $remaining
-}
-
-set centre_y0 [expr {$south_top + $macro_halo}]
-set centre_y1 [expr {$north_y - $macro_halo}]
-foreach lane {0 1 2 3} {x0 x1} $zone_edges {
-  set region [odb::dbRegion_create $block lane$lane]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [to_dbu [expr {$core_x0 + $lane * $core_width / $lanes}]] [to_dbu $centre_y0] \
-    [to_dbu [expr {$core_x0 + ($lane + 1) * $core_width / $lanes}]] [to_dbu $centre_y1]
-  odb::dbBox_create $region [to_dbu $x0] [to_dbu $zone_y1] [to_dbu $x1] [to_dbu $south_top]
-  set count 0
-  set area 0.0
-  dict for {name value} $label {
-    if {$value ne $lane} continue
-    set inst [$block findInst $name]
-    if {[$inst getRegion] ne "NULL"} continue
-    $region addInst $inst
-    incr count
-    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
-  }
-  puts [format "floorplan: region %-16s %5d cells, %.0f um2, in the centre strip and its lane zone" lane$lane $count $area]
-}
-puts [format "floorplan: %d cells outside the lanes, %d not reached" \
-  [llength [lsearch -all [dict values $label] other]] [llength $unlabelled]]
 
 # Summary
 set free_area [expr {$core_width * $core_height - $fixed_area}]

@@ -9,8 +9,8 @@ hook after_load
 set block [ord::get_db_block]
 
 # First placement, for the scan chain order
-# The target density sits ten points above the cells' share of the rows, so the lanes spread over the centre strip and
-# their zones without piling up at the macro edges.
+# The target density sits five points above the cells' share of the rows, and the first placement already leaves
+# room for routes, so the cells spread evenly over every row.
 pad_cells
 set row_area 0.0
 foreach row [$block getRows] {
@@ -23,9 +23,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} continue
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set density [expr {min(0.9, $placed_area / $row_area + 0.1)}]
+set density [expr {min(0.9, $placed_area / $row_area + 0.05)}]
 puts [format "place: cells take %.1f%% of the rows, target density %.2f" [expr {100 * $placed_area / $row_area}] $density]
-global_placement -density $density {*}[extra_options global_placement]
+global_placement -routability_driven -density $density {*}[extra_options global_placement]
 
 # Scan chains, stitched by location
 if {[file exists $flow_dir/scan_stitch.tcl]} {
