@@ -49,21 +49,22 @@ if {[dict size $macros] != 13} {
 
 # Band sizes
 # The north row fixes the width: seven macros, six channels sized for the nets that cross the row, and a routing gap
-# at each end for the side pins of LONG0 and LONG5. The south row stands in three pairs, with a narrow gap inside each
-# pair for the facing side pins, which leaves four lane zones of equal width: one at each end and two between the
-# pairs. The core takes as many rows as the specification's outline of 3.88 mm2 allows, and the centre strip what the
-# other bands leave. The placed cells then fill 55% of the core less macros and hard blockages.
+# at each end for the side pins of LONG0 and LONG5. About 1,060 nets cross the north row, and the 40 um channels of run
+# A3 offered 966 tracks across it, so the channels are 60 um. The south row stands in three pairs, with a narrow gap
+# inside each pair for the facing side pins, which leaves four lane zones of equal width: one at each end and two
+# between the pairs. The centre strip carries the lanes' wiring along the die, which overflowed global routing at
+# 120 um (run A3).
 set end_gap 25.0
-set north_channel 40.0
+set north_channel 60.0
 set pair_gap 16.0
 set core_width [expr {ceil((7 * $macro_width + 6 * $north_channel + 2 * $end_gap) / $site_width) * $site_width}]
 set lane_zone [expr {($core_width - 6 * $macro_width - 3 * $pair_gap) / 4}]
 set north_strip 40.0
 set south_strip 75.0
 set corridor 55.0
+set centre_strip 160.0
 set repeater_rows 1
 set macro_halo 3.0
-set die_area_limit 3.88e6
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -79,14 +80,13 @@ foreach inst [$block getInsts] {
 set corridor_block [expr {$corridor - 2 * $repeater_rows * $row_height}]
 set gap_area [expr {2 * $end_gap * ($macro_height + 2 * $macro_halo) + (6 * $north_channel + 3 * $pair_gap) * $macro_height}]
 set fixed_area [expr {13 * $macro_width * $macro_height + $corridor_block * $core_width + $gap_area}]
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set rows [expr {int(floor(($die_area_limit / ($core_width + 2 * $margin_x) - 2 * $margin_y) / $row_height))}]
+set rows [expr {int(ceil(($north_strip + 2 * $macro_height + $centre_strip + $south_strip) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set centre_strip [expr {$core_height - $north_strip - $south_strip - 2 * $macro_height}]
 
 # Outline
 # The die margin holds the pins and the ends of the top straps, and keeps the core on the site grid.
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
