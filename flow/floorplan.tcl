@@ -196,6 +196,22 @@ foreach left {SHORT0 SHORT2 SHORT4} right {SHORT1 SHORT3 SHORT5} {
   hard_keepout $x0 $south_y $x1 $south_top
 }
 
+# Top corners of the south row
+# Wires from the centre strip into the lane zones bend round the top corners of the south macros, where a gcell is
+# partly macro and holds few tracks. Global routing overflowed there in runs L4 and A4, so a soft blockage 40 um
+# square is centred on each top corner.
+set corner_size 40.0
+foreach name $south_row {
+  set box [[dict get $macros $name] getBBox]
+  set y [expr {[$box yMax] / double($dbu)}]
+  foreach x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
+    set half [expr {$corner_size / 2}]
+    set blockage [odb::dbBlockage_create $block [to_dbu [expr {$x - $half}]] [to_dbu [expr {$y - $half}]] \
+      [to_dbu [expr {$x + $half}]] [to_dbu [expr {$y + $half}]]]
+    $blockage setSoft
+  }
+}
+
 # Taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
