@@ -64,7 +64,7 @@ set south_strip 75.0
 set corridor 55.0
 set centre_strip 160.0
 set repeater_rows 1
-set macro_halo 3.0
+set macro_halo 6.0
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -198,9 +198,10 @@ foreach left {SHORT0 SHORT2 SHORT4} right {SHORT1 SHORT3 SHORT5} {
 
 # Top corners of the south row
 # Wires from the centre strip into the lane zones bend round the top corners of the south macros, where a gcell is
-# partly macro and holds few tracks. Global routing overflowed there in runs L4 and A4, so a soft blockage 40 um
-# square is centred on each top corner.
-set corner_size 40.0
+# partly macro and holds few tracks. Global routing overflowed there in runs L4 and A4. With 40 um squares and a 3 um
+# halo, one track over capacity was still left on a few gcells along the top edges next to the zones (A5), so a soft
+# blockage 60 um square is centred on each top corner.
+set corner_size 60.0
 foreach name $south_row {
   set box [[dict get $macros $name] getBBox]
   set y [expr {[$box yMax] / double($dbu)}]
