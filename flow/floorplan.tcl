@@ -53,7 +53,7 @@ if {[dict size $macros] != 13} {
 # A3 offered 966 tracks across it, so the channels are 60 um. The south row stands in three pairs, with a narrow gap
 # inside each pair for the facing side pins, which leaves four lane zones of equal width: one at each end and two
 # between the pairs. The centre strip carries the lanes' wiring along the die, which overflowed global routing at
-# 120 um (run A3).
+# 120 um (run A3), and at 160 um still by a few tracks in columns above the entrances of the lane zones (A6).
 set end_gap 25.0
 set north_channel 60.0
 set pair_gap 16.0
@@ -62,7 +62,7 @@ set lane_zone [expr {($core_width - 6 * $macro_width - 3 * $pair_gap) / 4}]
 set north_strip 40.0
 set south_strip 75.0
 set corridor 55.0
-set centre_strip 160.0
+set centre_strip 180.0
 set repeater_rows 1
 set macro_halo 6.0
 
