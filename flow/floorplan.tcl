@@ -196,18 +196,15 @@ foreach left {SHORT0 SHORT2 SHORT4} right {SHORT1 SHORT3 SHORT5} {
   hard_keepout $x0 $south_y $x1 $south_top
 }
 
-# Macro corners facing the centre strip
-# Wires from the centre strip into the lane zones and the north channels bend round the corners of the macros that
-# face the strip, where a gcell is partly macro and holds few tracks. Global routing overflowed at the south macros'
-# top corners in runs L4, A4 and A5, and by one track at LONG1's bottom corner in A8, so a soft blockage 60 um square
-# is centred on each of those corners.
+# Top corners of the south row
+# Wires from the centre strip into the lane zones bend round the top corners of the south macros, where a gcell is
+# partly macro and holds few tracks. Global routing overflowed there in runs L4 and A4. With 40 um squares and a 3 um
+# halo, one track over capacity was still left on a few gcells along the top edges next to the zones (A5), so a soft
+# blockage 60 um square is centred on each top corner.
 set corner_size 60.0
-foreach name [concat $south_row $north_row] {
+foreach name $south_row {
   set box [[dict get $macros $name] getBBox]
-  set y [expr {[$box yMin] / double($dbu)}]
-  if {$name in $south_row} {
-    set y [expr {[$box yMax] / double($dbu)}]
-  }
+  set y [expr {[$box yMax] / double($dbu)}]
   foreach x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
     set half [expr {$corner_size / 2}]
     set blockage [odb::dbBlockage_create $block [to_dbu [expr {$x - $half}]] [to_dbu [expr {$y - $half}]] \
