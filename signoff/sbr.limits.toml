@@ -2,8 +2,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Planned size, as a ceiling for synthesis
-cells = 160000
+# Ceiling for synthesis: twice the planned size, which is 45,000 cells at four lanes after the first synthesis
+cells = 90000
 
 [limits]
 ir_drop_pct = 3
@@ -68,3 +68,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_row_cycles"
 max = 256
+
+# Outline at the 55% starting utilization, fixed at RTL freeze: 0.54 mm2 of synthesized cells with scan flops
+# over 0.55 gives 0.98 mm2 of free core, plus 2.48 mm2 for the 13 SRAMs and 0.32 mm2 for the output corridor
+# and the end routing gaps at a 3,700 um core width, is a core of 3.78 mm2 and a die of 3.88 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 3880000
