@@ -175,3 +175,74 @@ was worked through the design as built, and the run that shows it is named.
        are emitted (the whole pending row) and that the incomplete row is dropped.
      - Bench runs ``bloom_edges`` (a frame that ends on a partial row) and
        ``random`` (framing errors)
+
+Floorplan review
+----------------
+
+The floorplan was redesigned for the specification's outline of 3.88 mm2 and
+reviewed once more, by one reviewer with only the requirements and the plan, before
+its layout runs were judged. The reviewer reworked the track counts, band areas,
+output paths of both revisions, clocks and hold. The cases that held are not
+listed. Runs A1 to A9 are recorded in ``runs/reva-outline.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R3-1
+     - The channels beside CLIP carried 111 nets in L6, and about 149 at the new
+       outline, against 114 tracks of a 40 um channel after the reserve.
+     - Medium
+     - The north channels were sized from the cut that global routing reports for
+       the whole row: 1,063 nets against 966 tracks in A3. They are 60 um from
+       A4 on (1,340 tracks).
+     - Runs A3 and A4, and the global route of the signed-off layout
+   * - R3-2
+     - The plan's utilization counts the macro halos as free area, so the rows
+       that cells can use are about 61% full where the plan says 55%.
+     - Medium
+     - The plan states the measure as the floorplan check computes it, and the
+       placement stage prints the cells' share of the rows (64.8% in A1). The rows
+       were then the binding limit of A1, where hold repair found no room.
+     - Runs A1 to A3, the floorplan check
+   * - R3-3
+     - In revision B, lane 0's output registers at the west end drive pins on the
+       east third, about 2.5 mm away, with about 1.3 to 1.6 ns left at ss.
+     - Medium
+     - No change. The ports' budgets count from the mean clock arrival, and the
+       sign-off of revision B times these paths with extracted wires.
+     - Sign-off of revision B, interface slack of ``rep_out_*``
+   * - R3-4
+     - If the ECO deletes revision A's output repeaters and inserts new ones, about
+       3,400 cells change against 2,400 allowed.
+     - Medium
+     - No change. The ECO check counts added, removed, resized and moved cells
+       against the 3% limit.
+     - ECO check and sign-off of revision B
+   * - R3-5
+     - Rows under the corridor keep their met1 rails and the straps' via stacks,
+       which leaves about 222 tracks for 240 nets.
+     - Medium
+     - Does not hold here. Rows under every hard blockage are cut, so the corridor
+       has no rails and no via stacks.
+     - Floorplan check item ``output_corridor``, global route of the signed-off
+       layout
+   * - R3-6
+     - The south strip above the corridor offers 27 met3 tracks, and SHORT1's write
+       bus brings about 46 nets along it.
+     - Low
+     - The plan counts met1 there as well. The write buses come down their lane
+       zone and the pair gap.
+     - Global route of the signed-off layout
+   * - R3-7
+     - Several figures of the plan were wrong or stale (the width that the south
+       row leaves, the channel track total, the clock figures of the old die).
+     - Low
+     - Corrected in the plan, which now gives the figures of the layout that is
+       signed off.
+     - None (documentation)

@@ -215,9 +215,8 @@ Floorplan
 ---------
 
 The outline is about 3.5:1, long side east to west, between the readout above and
-the depth engine below, and it is sized for the starting utilization of 55%. The
-figures are those of the floorplan stage (``flow/floorplan.tcl``), which derives
-them from the macro size and the synthesized cell area with scan flops.
+the depth engine below. The figures are those of the floorplan stage
+(``flow/floorplan.tcl``) of the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -225,39 +224,39 @@ them from the macro size and the synthesized cell area with scan flops.
    * - Item
      - Size
    * - Die
-     - 3,669.0 by 1,044.5 um, 3.83 mm2 (3.51:1)
+     - 3,789.0 by 1,112.5 um, 4.22 mm2 (3.41:1)
    * - Core
-     - 3,648.7 by 1,022.7 um (376 rows)
+     - 3,768.8 by 1,090.7 um (401 rows)
    * - Macros
-     - 13 of 479.78 by 397.5 um, 2.48 mm2, 5 um halo
+     - 13 of 479.78 by 397.5 um, 2.48 mm2, 6 um halo
    * - North row
-     - LONG0, LONG1, LONG2, CLIP, LONG3, LONG4, LONG5, flipped (MX), 40 um
-       channels, 25 um routing gaps at both ends
+     - LONG0, LONG1, LONG2, CLIP, LONG3, LONG4, LONG5, flipped (MX), 60 um
+       channels under hard blockages, 25 um routing gaps at both ends
    * - South row
      - SHORT0 to SHORT5, upright, in three pairs with a 16 um gap inside each
-       pair, and four lane zones of 180.5 um: one at each end and two between
+       pair, and four lane zones of 210.5 um: one at each end and two between
        the pairs
    * - Bands, north to south
-     - 39 um input strip, 397.5 um macro row, 99 um centre strip, 397.5 um
-       macro row, 89 um south strip holding a 70 um output corridor
+     - 38 um input strip, 397.5 um macro row, 182 um centre strip, 397.5 um
+       macro row, 75 um south strip holding a 55 um output corridor
 
-The starting utilization by the plan's measure is the cell area with scan flops
-(0.538 mm2 after synthesis) over the core less macros and hard blockages. The
-core height is the whole number of rows that brings it to 55%, and the centre
-strip takes what the other bands leave. The die is then 3.83 mm2, within the
-3.88 mm2 of the specification's outline.
+The specification's outline is 3.88 mm2 at a starting utilization of 55%. This die
+is 4.22 mm2, and the placed cells take 46.2% of the core less macros and hard
+blockages (42.6% with the synthesized cell area and scan flops). Three floorplans
+at the outline failed global routing by 16,715 tracks or more, so the floorplan is
+sized for the two cuts that bind instead (``runs/reva-outline.rst``). Both misses
+stand open in ``signoff/pending``.
 
 Bands and channels
 ~~~~~~~~~~~~~~~~~~
 
-Every band and channel is sized from the nets that cross it and the tracks that
-each layer offers there. Signals use met1 and met3 across the die (0.34 and 0.68
-um pitch) and met2 and met4 along its height (0.46 and 0.92 um). A met4 power strap
-of 1.6 um every 54.3 um takes three met4 tracks where it passes. Global routing
-keeps 5% of met1 and met3 and 10% of met2 and met4 back for pin access. Net counts
-come from the routed layout of the earlier, wider floorplan (run L6), counted
-where the wires cross the middle of each macro row, and from the port and register
-counts of the design.
+The macros block met1 to met4 over their whole area, so every wire runs in the core
+that they leave. Signals use met1 and met3 across the die (0.34 and 0.68 um pitch)
+and met2 and met4 along its height (0.46 and 0.92 um). The met1 rails take about
+two of every eight met1 tracks over the rows, and a met4 strap of 1.6 um every 54.3
+um takes three met4 tracks where it passes. Global routing keeps 5% of every layer
+back for pin access. Net counts come from the global router's cut reports (run
+A3) and from the port and register counts of the design.
 
 .. list-table::
    :header-rows: 1
@@ -270,32 +269,32 @@ counts of the design.
    * - Input strip, north of the north row
      - Pixel input pins to the input registers, and the write data of LONG0 to
        LONG5 and CLIP from registers held beneath each macro's port 0
-     - 387 pins, 256 write bits
-     - 56 met3 and 115 met1 tracks along the strip (the pins land on met2)
-     - 39 um, so that the write drivers (32 registers a macro) and the first
-       input registers fit in the 34 um of rows
+     - 387 pins, 224 write bits with their addresses
+     - 56 met3 and about 85 met1 tracks along the strip (the pins land on met2)
+     - 38 um, so that the write drivers (32 registers a macro, three rows) and the
+       first input registers fit
    * - North channels (6) and end gaps (2)
      - The pixel data from the input strip to the lanes, clip flags and CLIP
-       addresses up, settings and scan between the strips
-     - 336 in L6 (16 to 111 a channel, most beside CLIP), about 450 here
-       with less room in the channels for input registers
-     - 40 um: 87 met2 and 40 met4 tracks, 114 after reserve; 25 um gap: 54
-       and 24
-     - 6 x 40 um plus 2 x 25 um: 734 tracks after reserve for about 450
-       nets, 61%
+       addresses up, settings and scan between the strips, and lane logic that
+       the placer puts in the input strip
+     - 1,063 (global router's cut, run A3)
+     - 60 um: 130 met2 and 62 met4 tracks; 25 um gap: 54 and 24; about 1,300
+       across the row after reserve
+     - 6 x 60 um plus 2 x 25 um. At 40 um the row offered 966 tracks.
    * - Centre strip
      - Each lane's own wiring, the row context across the lanes, settings and
        weight table to every lane, read data of both rows
      - Lane logic of about 0.1 mm2 a lane with scan flops
-     - 146 met3 and 292 met1 tracks along the strip
-     - 99 um, what the other bands leave at 55%
+     - 267 met3 and about 400 met1 tracks along the strip
+     - 182 um. At 99 to 160 um global routing overflowed along the strip (runs
+       A1 to A6).
    * - Lane zones (4)
      - Each lane's logic beside its SHORT pair, the output registers at the
        corridor, and the SHORT write data and the output bus down to the south
        strip
      - 68 output bits a lane, 32 write bits a SHORT macro
-     - 180.5 um: 392 met2 and 190 met4 tracks, 520 after reserve
-     - Equal shares of the 760 um that the south row leaves
+     - 210.5 um: 457 met2 and 217 met4 tracks
+     - Equal shares of the 890 um that the south row leaves, less the pair gaps
    * - South pair gaps (3)
      - Escapes of the facing side pins (4 and 9 pins)
      - 13
@@ -303,53 +302,47 @@ counts of the design.
      - Under hard blockages, routing only
    * - South strip above the corridor
      - Write data of SHORT0 to SHORT5 from registers beneath each macro
-     - 192 write bits, 6 address sets
-     - 28 met3 tracks
-     - 19 um, 14 um of rows for 32 registers a macro
+     - 192 write bits, 6 address sets, coming down the lane zones and pair gaps
+     - 20 met3 and about 30 met1 tracks
+     - 14 um, three rows for 32 registers a macro
    * - Output corridor
      - The repaired output from the lane zones to the pins, west in revision A
        and east in revision B
      - 240 at the worst cut in L6 (x = 1,500 um, revision A)
-     - 103 met3 and 206 met1 tracks, 293 after reserve
-     - 70 um, one open repeater row on each edge and 64.6 um under a hard
+     - 81 met3 and 162 met1 tracks, no rails, 231 after reserve
+     - 55 um, one open repeater row on each edge and 49.6 um under a hard
        blockage
 
-The centre strip and the lane zones hold the lanes. Lane k takes the quarter of the
-centre strip under its pixel pins (912 um by 89 um of rows) and the lane zone
-nearest it: lane 0 the west end zone, lane 1 the zone between SHORT1 and SHORT2,
-lane 2 the zone between SHORT3 and SHORT4 and lane 3 the east end zone. That is
-about 150,000 um2 of rows a lane for about 100,000 um2 of cells, 67% before the
-clock tree and repair. The lanes are not fenced: each lane's output registers are
-held in the lowest 120 um of its zone, next to the corridor, and the rest of the
-lane follows its registers and read data. The input registers sit in the input
-strip and the north channels, the register unit where the placer puts it near the
-settings' readers.
+The lanes are not fenced. Each lane's output registers are held in the lowest ten
+rows of its lane zone, next to the corridor, and placement spreads the lanes evenly
+over the centre strip and the zones. Held in regions of their own during global
+placement, the lanes crowded their wiring into their quarter of the die and
+global routing overflowed more than without (run A2). Synthesis shares the
+decoders that load the four lanes' weight tables, so placement puts the tables
+near the middle of the die.
 
-The south row in pairs comes from the lanes' area. With six macros evenly spaced
-and centred, as in the earlier floorplan, lanes 0 and 3 would have end zones of
-255 um, and lanes 1 and 2 only the 99 um centre strip and channels too narrow for
-cells.
-
-Hard placement blockages cover the routing gaps beside LONG0 and LONG5, the gaps
-inside the south pairs and the corridor. Soft blockages 40 um square sit on the
-top corners of the south macros, where a gcell is partly macro and holds few
-tracks. The macros' top edges sit 0.8 um above a multiple of 6.9 um, where the
-router reaches their pins cleanly.
+Hard placement blockages cover the routing gaps beside LONG0 and LONG5, the north
+channels, the gaps inside the south pairs and the corridor. Soft blockages 60 um
+square sit on the top corners of the south macros, where a gcell is partly macro
+and holds few tracks. The macros' top edges sit 0.8 um above a multiple of 6.9 um,
+where the router reaches their pins cleanly. The first global placement is
+routability-driven, at a target density five points above the cells' share of the
+rows.
 
 Pins: the pixel input along the whole north edge, lane-major with lane 0 at the
 west end; the repaired output on the south edge; AXI4-Lite beside the west end
 zone, clocks and resets at the centre strip and scan beside the north row, all on
-the west edge. The write drivers of each macro are held in the strip that its port
-0 faces, so each write bus stays local.
+the west edge. The write drivers of each macro are held in the three rows beside
+the face of its port 0, so each write bus stays local.
 
 Signals route on met1 to met4. The grid has met4 straps (1.6 um every 54.28 um)
 over the cells and met5 straps (8 um every 60 um) across the whole die, fed at both
 die edges of every met5 strap. The SRAM rings on met4 join the met5 straps that
 cross them.
 
-The earlier floorplan (die 4,220 by 1,219 um, 130 um north channels, a 258 um
-centre strip and the south row centred) was signed off at 26.6% placed
-utilization (runs S8 and S9); ``runs/reva-outline.rst`` records the change.
+The earlier floorplan (die 4,220 by 1,219 um, 5.14 mm2, 130 um north channels, a
+258 um centre strip and the south row centred) was signed off at 26.6% placed
+utilization (runs S8 and S9).
 
 Revision B
 ----------
