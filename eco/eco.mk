@@ -25,13 +25,8 @@ $(ECO_BUILD)/start/sbr.odb: $(ECO_BUILD)/start/inputs.sha256
 define eco_stage
 	@rm -f $(ECO_BUILD)/$(1)/sbr.odb
 	@echo "revision B stage $(1)"
-	@start=$$(date +%s); \
-	cd $(SBR_ROOT) && SBR_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/$(1).tcl > $(ECO_BUILD)/$(1)/log.txt 2>&1; status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" > $(ECO_BUILD)/$(1)/runtime.txt; \
-	if [ $$status -ne 0 ] || [ ! -f $(ECO_BUILD)/$(1)/sbr.odb ]; then \
-	  tail -n 30 $(ECO_BUILD)/$(1)/log.txt; echo "revision B stage $(1) failed"; rm -f $(ECO_BUILD)/$(1)/sbr.odb; exit 1; \
-	fi; \
-	cat $(ECO_BUILD)/$(1)/runtime.txt
+	@cd $(SBR_ROOT) && scripts/run_session.sh $(1) $(ECO_BUILD)/$(1)/log.txt $(ECO_BUILD)/$(1)/runtime.txt \
+	  $(ECO_BUILD)/$(1)/sbr.odb env SBR_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/$(1).tcl
 endef
 
 $(ECO_BUILD)/pins/inputs.sha256: $(ECO_COMMON) $(SBR_ROOT)/eco/pins.tcl $(ECO_BUILD)/start/sbr.odb FORCE
