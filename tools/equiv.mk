@@ -5,6 +5,8 @@ EQUIV_NETLIST ?= $(BUILD)/final/sbr.v
 EQUIV_DIR ?= $(or $(realpath build),$(abspath build))/sbr/equiv
 EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+empty :=
+space := $(empty) $(empty)
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
@@ -19,7 +21,7 @@ equiv: $(EQUIV_NETLIST)
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: sbr" \
 	  "verilog_design2_top: sbr" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))]" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(EQUIV_LIBS))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
