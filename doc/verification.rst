@@ -137,7 +137,15 @@ Each of the project's own checks was run once on a bad input and failed.
      - A DEF with a flop resized, a clock buffer moved and a clock wire shifted
    * - Hand-off views
      - ``scripts/check_handoff.py``
-     - Each view damaged in turn
+     - Each view damaged in turn; a resolved SDC with a ``source`` line, and one
+       with a reference pin left on an input delay
+   * - Resolved SDC against the hand-off's interface slack
+     - ``make handoff`` (``scripts/compare_slack.py``)
+     - Revision A's resolved SDC at ss_100C_1v60 with the ``-max`` input delay of
+       ``pix_in_data[0]`` raised by 5 ps: ``pix_in_*`` setup differed by 5.2 ps.
+       A plain session's slack file without its ``rep_out_*`` row: both checks of
+       that group reported missing. The committed SDC in the plain session, where
+       ``/opt/signoff`` is hidden, stopped at its ``source`` line
    * - Model self-checks
      - ``make model-test``
      - A deliberately wrong expected value

@@ -1,0 +1,92 @@
+Hand-off H1: resolved SDC and the plain timer
+=============================================
+
+The hand-off used to copy ``constraints/sbr_func.sdc`` and ``sbr_shift.sdc`` as
+they are. Both source the sign-off helper and take the port budgets' reference
+from ``at_mean_arrival``, which returns ``-clock CLOCK -reference_pin PIN`` for the
+register whose clock arrival (midway between early and late) lies nearest the
+mean of its tree. An integrator's timer has neither the helper nor, with our
+Liberty model, the register. The interface slack was also timed by the router,
+with the SDC read before the parasitics, so the reference register was picked on
+a tree without wires.
+
+We now read the committed SDC in OpenSTA on the handed-off netlist and SPEF, after
+the parasitics, write it back with ``write_sdc`` and fold the reference register's
+arrival into each delay. OpenSTA takes the pin's late arrival for ``-max`` and its
+early arrival for ``-min``, on inputs and outputs alike, with no reconvergence
+credit, so an input delay gains that arrival and an output delay loses it. The
+arrival differs by corner, so there is one file a mode and corner, and each names
+its register and arrivals in the header:
+
+::
+
+    # pix_clk ^ at gen_lane[1].u_lane.u_merge.pending_weight[29][1]$_SDFFE_PP0P_/CLK: early 4.475451 ns, late 4.946550 ns
+    set_input_delay 8.546550 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {pix_in_data[0]}]
+
+A second OpenSTA session reads only the netlist, SPEF, the corner's Liberty and
+the resolved SDC, with ``/opt/signoff`` hidden behind an empty mount, and every
+port group gave the hand-off's slack within 0.5 ps at both corners and in both
+revisions (``build/handoff/work/*/resolved_sdc.txt``). OpenROAD, reading the
+committed SDC with the helper on revision A at ss_100C_1v60, gave the same slack
+within 0.1 ps for ``pix_in_*``, ``rep_out_*`` and the ``s_axi_*`` outputs.
+
+The router stays with the parasitics and the timing models. Its timer takes a
+reference pin on an output delay at the pin's early arrival for setup (late for
+hold) and gives a reconvergence credit against it, and on the same parasitics its
+delays differ from OpenSTA's by up to 2.6 ps on a port path, so its figures could
+not be reproduced within 1 ps.
+
+.. list-table:: Interface slack (ns), router before and OpenSTA after
+   :header-rows: 1
+
+   * - Group, revision
+     - ss setup
+     - ss hold
+     - ff setup
+     - ff hold
+   * - ``pix_in_*``, A
+     - 1.926 / 1.937
+     - 0.271 / 0.262
+     - 4.080 / 4.075
+     - 0.057 / 0.061
+   * - ``rep_out_*``, A
+     - 1.134 / 1.492
+     - 1.054 / 1.397
+     - 3.833 / 3.980
+     - 0.317 / 0.442
+   * - ``s_axi_*`` outputs, A
+     - 5.706 / 5.853
+     - 0.832 / 0.836
+     - 7.759 / 7.812
+     - 0.176 / 0.240
+   * - ``pix_in_*``, B
+     - 1.026 / 1.034
+     - 0.271 / 0.264
+     - 3.179 / 3.174
+     - 0.057 / 0.062
+   * - ``rep_out_*``, B
+     - 0.959 / 1.239
+     - 0.405 / 0.780
+     - 3.233 / 3.368
+     - 0.125 / 0.263
+   * - ``s_axi_*`` outputs, B
+     - 5.706 / 5.853
+     - 0.832 / 0.837
+     - 7.759 / 7.812
+     - 0.177 / 0.240
+
+The other groups moved by 37 ps at most. The full tables are in
+``interface_slack_reva.txt`` and ``interface_slack_revb.txt``.
+
+Note that OpenSTA's reading is the lenient one for outputs. Taking the reference
+register's early arrival for setup and its late one for hold, as for an ordinary
+capture clock, lowers every output group by that register's spread between late
+and early arrival: 0.471 ns (``pix_clk``) and 0.487 ns (``cfg_clk``) at ss, 0.186
+and 0.188 ns at ff. All groups stay positive, the least being the ``s_axi_*``
+outputs' hold at ff with 0.052 ns in both revisions. This was worked out from the
+headers, not timed.
+
+No port path passes through an SRAM, so no slack row or Liberty arc rests on the
+macros' typical-only view. The shift-mode files are resolved the same way but have
+no slack table to be compared with. No timer other than OpenSTA and OpenROAD read
+the resolved files, and the plain session needs a private mount, which wants root.
