@@ -2,13 +2,17 @@ Integration notes
 =================
 
 This page is for the chip integrator. It lists what is handed over, how the block
-sits in the SoC floorplan, and what the top level must provide.
+sits in the SoC floorplan, and what the top level must provide. Both revisions have
+the same outline, macros, clock tree and registers. They differ only in where the
+repaired output leaves the block and in the port budgets.
 
 Deliverables
 ------------
 
 ``make handoff`` writes both revisions into ``build/handoff/reva`` and
-``build/handoff/revb``.
+``build/handoff/revb``, after ``make layout`` and ``make eco``. Each corner's
+timing model is written in a session of its own, so the fast model never carries
+slow delays.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +42,11 @@ Deliverables
        both files carry the same parasitics (to rounding). Each is named for the
        corner whose Liberty was written from it
    * - Constraints
-     - ``sbr_func.sdc``, ``sbr_shift.sdc``
-     - The block's own constraints, by mode
+     - ``sbr_func_<corner>.sdc``, ``sbr_shift_<corner>.sdc``
+     - The block's constraints by mode, resolved to plain SDC. The reference
+       register's clock arrival is folded into every port delay, so each corner
+       has its own file, and each header names the register and its arrivals.
+       Read them with the netlist, the SPEF and that corner's Liberty
    * - Pin order
      - ``pins.csv``
      - Every port with its edge, layer and position (center of the pin, in um),
@@ -48,33 +55,72 @@ Deliverables
        others
    * - Interface slack
      - ``interface_slack.txt``
-     - Worst setup and hold slack of each port group at each corner, with the
-       functional constraints and the parasitics above
+     - Worst setup and hold slack of each port group at each corner, timed in
+       OpenSTA with the resolved constraints and the parasitics above. A second
+       session that reads only the handed-off files gives the same figures
+       within 1 ps
 
 Placement in the SoC
 --------------------
 
-The block is 4,220.0 by 1,218.6 um. The sensor readout front end lies to the north
-and drives ``pix_in_*`` into pins along the whole north edge, lane-major with
-lane 0 at the west end. The depth engine lies to the south. In revision A it takes
-``rep_out_*`` from the west third of the south edge, and in revision B from the
-east third, in the same order. AXI4-Lite, both clocks, both resets and the scan
-ports are on the west edge.
+The block is 3,789.0 by 1,112.5 um (4.22 mm2) in both revisions. The sensor readout
+front end lies to the north and drives ``pix_in_*`` into pins along the whole north
+edge, lane-major with lane 0 at the west end and ``pix_in_valid``, ``pix_in_sof``
+and ``pix_in_sor`` between lanes 1 and 2. The depth engine lies to the south and
+takes ``rep_out_*`` from the south edge in the same order.
 
-The block routes signals on met1 to met4 only. met5 carries its power straps
-across the whole die, and each supply has a pin at both ends of every met5 strap.
-The top level should join them with its own met5 or upper grid and feed both
-edges.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Ports
+     - Revision A
+     - Revision B
+   * - ``pix_in_*`` (387 pins, met2)
+     - North edge, 0 to 3,789 um
+     - Same
+   * - ``rep_out_*`` (275 pins, met2)
+     - South edge, west third, 12.2 to 1,260.6 um
+     - South edge, east third, 2,528.4 to 3,776.8 um
+   * - AXI4-Lite, clocks, resets, scan (128 pins, met3)
+     - West edge
+     - Same
+
+``pins.csv`` of each revision gives every pin's place. The block routes signals on
+met1 to met4 only. met5 carries its power straps across the whole die, 8 um wide
+every 60 um, and each supply has a pin on met5 at both ends of every strap, on the
+west and east edges. The top level should join them with its own grid and feed
+both edges.
+
+Clocks
+------
 
 ``cfg_clk`` must be ``pix_clk`` divided by two from the same source, with rising
-edges aligned at the block's pins. The block times the two clocks together and
-has no synchronizer between them. Inside, a root delay on ``cfg_clk`` matches the
-two trees' mean arrivals within 0.3 ns, so the pins must see aligned edges. Both
-resets may be asserted asynchronously; each is released through its own
-two-flop synchronizer.
+edges aligned at the block's pins. The block times the two clocks together and has
+no synchronizer between them. Inside, the ``cfg_clk`` tree carries buffers at its
+root so that the mean arrivals of the two trees match at the registers. The
+insertion delays from the pins to the registers are below (``make clock-report``
+on layout L7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss, 1.60 V, 100 C
+     - ff, 1.95 V, -40 C
+   * - ``pix_clk``, 11,382 pins
+     - 5.288 to 5.575 ns, mean 5.450 ns
+     - 2.094 to 2.229 ns, mean 2.169 ns
+   * - ``cfg_clk``, 409 pins
+     - 5.516 to 5.591 ns, mean 5.559 ns
+     - 2.074 to 2.110 ns, mean 2.093 ns
+
+The port budgets count from the clock arrival at a reference register whose
+arrival lies nearest its tree's mean. The resolved SDC adds that register's late
+arrival to the ``-max`` delays of inputs and its early arrival to their ``-min``
+delays, and subtracts them from output delays, so an integrator who clocks the
+block with an ideal clock at its pins sees the budgets as the block was signed off.
+The top level should budget its own paths from the same point, or take the
+insertion delays above into its clock plan.
 
 Budgets
 -------
@@ -101,16 +147,57 @@ Budgets
      - 12.0 ns
      - 12.0 ns
 
-Budgets count from the mean clock arrival at the block's registers, as the
-constraints state. Every port is driven by ``sky130_fd_sc_hd__buf_2`` and loaded
-with 20 fF in sign-off. The static IR drop of 3% per rail is the block's own share,
-with the supplies held ideal at its met5 pins; the top level's drop adds to it.
+The minimum input and output delays are 0 ns. Every port is driven by
+``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF in sign-off.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously. Each is released
+through its own two-flop synchronizer, so the block leaves reset on the second
+rising edge of its own clock after the pin goes high. A reset of one domain alone
+does the following (the whole behaviour is in the interface specification).
+
+* ``pix_rst_n`` alone clears the pixel path, the row buffers' sequencing, the
+  pixel-side copies of the settings, a pending ``COMMIT``, the status, counters and
+  snapshots. ``rep_out_valid`` is low until the reset has ended, and beats in
+  flight are lost. The configuration registers keep their values, and AXI
+  accesses to pixel-domain registers complete with SLVERR meanwhile.
+* ``cfg_rst_n`` alone returns the configuration registers to their defaults and
+  cancels a pending ``COMMIT``. The pixel path keeps the settings of its last
+  committed start of frame, and traffic continues.
+
+No port accepts a transfer while the logic behind it is in reset: ``pix_in_*``
+is ignored up to the second release edge of ``pix_rst_n``, and the AXI4-Lite ready
+signals stay low up to the second release edge of ``cfg_rst_n``.
 
 Test
 ----
 
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation. In shift mode
-both are 1 and both clock ports carry the 25 MHz shift clock with the same edges.
-``scan_in[6:0]`` and ``scan_out[6:0]`` are chains on ``pix_clk``,
-``scan_in[7]`` and ``scan_out[7]`` the chain on ``cfg_clk``. The chain order is in
-``scan_chains.txt``. The resets must be held high during shift.
+both are 1, both clock ports carry the 25 MHz shift clock with the same edges, and
+the resets must be held high. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains on
+``pix_clk`` (1,625 to 1,627 flops each), ``scan_in[7]`` and ``scan_out[7]`` the
+chain of 409 flops on ``cfg_clk``. Each chain walks one clock-gate domain whole
+before the next. The order is in ``scan_chains.txt`` of the layout. The shift-mode
+constraints are ``sbr_shift_<corner>.sdc``.
+
+Power
+-----
+
+The grid is met4 straps over the cells and met5 straps across the die, fed at both
+ends. With each supply held ideal at its met5 pins and each SRAM drawing 5 mW, the
+static drop is 0.61% on VPWR and 0.59% on VGND (run S10), against the 3% per rail that the requirements
+give. The drops of the levels add, so the top level may use the rest of the 3%,
+2.39% and 2.41%, between its supplies and the block's pins. The power figure is
+222 mW at typical with the bench's sustained workload (run S10), of which the
+13 SRAMs take 120 mW by their typical view.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, used at ss and ff alike with twice the cells'
+derate. Every path into or out of an SRAM is therefore an estimate in the block's
+sign-off. No port path passes through an SRAM, so no arc of the handed-off
+Liberty and no row of the interface slack rests on that view. The IR drop rests on
+the 5 mW assumed for each SRAM, and the power figure on the SRAMs' typical view.

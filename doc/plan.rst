@@ -188,19 +188,19 @@ Every command from ``cfg_clk`` to ``pix_clk`` acts in exactly one ``pix_clk``
 cycle, and every signal back is a level held for at least two ``pix_clk`` cycles.
 
 The ``pix_clk`` tree spans the die and the ``cfg_clk`` tree only the configuration
-registers at the west end, so ``cfg_clk`` would arrive about 2.8 ns early at the
-slow corner and every configuration path into the lanes would need hold repair.
-The clock tree stage measures one pair of each of two delay cells, chooses the
-count of each that brings both corners closest, and inserts them at the ``cfg_clk``
-root. In the signed-off layout that is three ``clkdlybuf4s50`` cells, and at
-sign-off the mean arrivals at the port registers differ by 0.090 ns at ss and
-0.051 ns at ff (run S8). The tree builder is bounded to 0.45 ns of skew and 0.2 ns
-of sink slew at ss. It builds the ``pix_clk`` tree itself from the west pin, not
-as the hand-built trunk and spine that the plan first described, and the skew
-within ``pix_clk`` is 0.33 ns at sign-off. A trial of the trunk and spine saved
-0.36 ns of insertion delay but left more clock pins over the 150 ps slew limit at
-typical, with half again as many tree cells and 68 copies of the lane clock gates,
-so it was not adopted (``runs/reva-clock-trunk.rst``).
+registers, so ``cfg_clk`` would arrive early (0.76 ns at the slow corner in layout
+L7, 2.8 ns in L6, where those registers sat closer together) and every
+configuration path into the lanes would need hold repair. The clock tree stage
+measures one pair each of a long delay cell (``clkdlybuf4s50``) and a small buffer
+(``clkbuf_2``), chooses the count of each that brings both corners closest, and
+inserts them at the ``cfg_clk`` root. In layout L7 that is five buffers, and the mean arrivals at the registers differ by
++0.109 ns at ss and -0.076 ns at ff (``make clock-report``). The tree builder is
+bounded to 0.45 ns of skew and 0.2 ns of sink slew at ss. It builds the ``pix_clk``
+tree itself from the west pin, not as the hand-built trunk and spine that the plan
+first described; the registers' arrivals spread over 0.287 ns at ss and 0.135 ns at
+ff. A trial of the trunk and spine on the earlier floorplan saved 0.36 ns of
+insertion delay but left more clock pins over the 150 ps slew limit at typical,
+with half again as many tree cells and 68 copies of the lane clock gates, so it was not adopted (``runs/reva-clock-trunk.rst``).
 
 Each reset enters a two-flop synchronizer, which alone has an asynchronous clear.
 Its output is a synchronous reset for the rest of its domain.

@@ -122,7 +122,9 @@ Each of the project's own checks was run once on a bad input and failed.
      - One ``and2`` of the netlist replaced by an ``or2``: no proof (exit 2)
    * - Floorplan and scan targets
      - ``scripts/check_floorplan.py``
-     - One north-row macro unflipped; revision A's pins judged as revision B's
+     - One north-row macro unflipped; revision A's pins judged as revision B's;
+       the placed DEF of the earlier floorplan (L6), whose south channels of 90 um
+       are narrower than the lane zones of 150 um or more that the check now wants
    * - Clock skew, insertion delay, mean arrivals
      - ``make clock-report``
      - The routed layout with the ``cfg_clk`` root delay bypassed: the mean
@@ -146,6 +148,9 @@ Each of the project's own checks was run once on a bad input and failed.
        A plain session's slack file without its ``rep_out_*`` row: both checks of
        that group reported missing. The committed SDC in the plain session, where
        ``/opt/signoff`` is hidden, stopped at its ``source`` line
+   * - Hold cells by endpoint class
+     - ``make hold-classes``
+     - A stage database without hold repair, and a missing database
    * - Model self-checks
      - ``make model-test``
      - A deliberately wrong expected value

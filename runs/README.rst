@@ -211,6 +211,136 @@ without fill, taps and decap cells.
      - 0
      - 629,277
      - ``reva-signoff.rst``
+   * - A1
+     - ``7c2909d``
+     - Global route, stopped (overflow)
+     - -3.175 (clock tree)
+     - 
+     - 
+     - 66,769
+     - 
+     - 
+     - ``reva-outline.rst``
+   * - A2
+     - ``99ec040``
+     - Global route, stopped (overflow)
+     - +0.363 (clock tree)
+     - 0
+     - 
+     - 112,919
+     - 
+     - 
+     - ``reva-outline.rst``
+   * - A3
+     - ``112baca``
+     - Global route, failed (overflow)
+     - +0.813 (clock tree)
+     - 0
+     - 
+     - 16,715
+     - 
+     - 
+     - ``reva-outline.rst``
+   * - A4
+     - ``2dbb30a``
+     - Global route
+     - +0.047
+     - 0
+     - +0.028
+     - 49
+     - 
+     - 
+     - ``reva-outline.rst``
+   * - A5
+     - ``3158233``
+     - Final
+     - +0.918
+     - 0
+     - +0.123
+     - 31
+     - 0
+     - 
+     - ``reva-outline.rst``
+   * - A6
+     - ``b06fb5b``
+     - Global route
+     - +0.501
+     - 0
+     - +0.013
+     - 41
+     - 
+     - 
+     - ``reva-outline.rst``
+   * - A7
+     - ``53668fa``
+     - Final
+     - +0.636
+     - 0
+     - +0.106
+     - 8
+     - 0
+     - 
+     - ``reva-outline.rst``
+   * - A8
+     - ``8910471``
+     - Final
+     - +0.605
+     - 0
+     - +0.112
+     - 4
+     - 0
+     - 626,023
+     - ``reva-outline.rst``
+   * - A9
+     - ``22edd95``
+     - Global route
+     - 
+     - 
+     - 
+     - 7
+     - 
+     - 
+     - ``reva-outline.rst``
+   * - L7
+     - ``b50d7ca`` (layout of A8)
+     - Final, from a clean checkout
+     - +0.605
+     - 0
+     - +0.112
+     - 2 (4 after repair)
+     - 0
+     - 626,023
+     - ``reva-outline.rst``
+   * - S10
+     - ``b50d7ca`` (L7)
+     - Whole sign-off, OPEN (goal ``die_area_um2``)
+     - +0.710
+     - 0
+     - +0.077
+     - 
+     - 0
+     - 626,023
+     - ``reva-signoff.rst``
+   * - E4
+     - ``b50d7ca``, revision B
+     - Revision B, final
+     - +0.605
+     - 0
+     - +0.107
+     - 13 (incremental)
+     - 0
+     - 
+     - ``revb-eco.rst``
+   * - S11
+     - ``b50d7ca``, revision B
+     - Whole sign-off, OPEN (goal ``die_area_um2``)
+     - +0.710
+     - 0
+     - +0.078
+     - 
+     - 0
+     - 626,825
+     - ``reva-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

@@ -90,3 +90,37 @@ No port path passes through an SRAM, so no slack row or Liberty arc rests on the
 macros' typical-only view. The shift-mode files are resolved the same way but have
 no slack table to be compared with. No timer other than OpenSTA and OpenROAD read
 the resolved files, and the plain session needs a private mount, which wants root.
+
+H2: the views of layouts L7 and E4
+----------------------------------
+
+``make handoff`` at the end of ``make signoff`` in a clean checkout of commit
+``b50d7ca`` wrote both revisions' views of the new outline. The plain session gave
+every group's slack within 0.5 ps of the hand-off's, at both corners and in both
+revisions (``resolved sdc: passed, every group within 1 ps``). Interface slack in
+ns, setup and hold at ss and ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Revision A
+     - Revision B
+   * - ``pix_in_*``
+     - 2.164 / 0.544, 4.223 / 0.165
+     - 1.257 / 0.551, 3.320 / 0.167
+   * - ``pix_rst_n``
+     - 0.971 / 2.546, 3.574 / 0.931
+     - 0.963 / 2.552, 3.571 / 0.934
+   * - ``rep_out_*``
+     - 1.579 / 1.041, 4.006 / 0.349
+     - 1.385 / 0.885, 3.285 / 0.273
+   * - ``s_axi_*`` inputs
+     - 5.548 / 0.432, 7.701 / 0.112
+     - same
+   * - ``s_axi_*`` outputs
+     - 5.608 / 0.825, 7.728 / 0.242
+     - same
+   * - ``cfg_rst_n``
+     - 10.033 / 2.667, 12.699 / 0.956
+     - same

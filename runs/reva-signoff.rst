@@ -220,3 +220,64 @@ ratio register into the short-exposure product (``ratio[11]`` to
 
 The clock pins' slew at typical, the thinnest margin in S5 (147 ps), is 123 ps
 here. The thinnest margin is now the hold slack at ff on the pixel inputs.
+
+S10 and S11: the outline of 4.22 mm2
+------------------------------------
+
+One ``make signoff`` in a clean checkout of commit ``b50d7ca`` rebuilt synthesis
+and layout L7 (the same final DEF, byte for byte, as run A8), signed off revision
+A (S10), ran the project's checks, the ECO (E4), signed off revision B (S11) and
+wrote the hand-off views (H2), in 79.5 minutes. Both runs end SIGNOFF OPEN: every
+check passes but ``goals``, where the die area of 4.2152 mm2 misses the outline
+of 3.88 mm2 that stands in ``signoff/pending``::
+
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 4.2152e+06 (at most 3.88e+06) [open: ...]
+    SIGNOFF OPEN sbr (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN sbr-revb (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+The worst setup path at ss is in lane 3's merge (``partial_high_s7[22]`` to
+``sample_s8[30]``, +0.710 ns), then the outputs (+1.519 ns at
+``rep_out_data[235]``) and the ``pix_rst_n`` recovery check (+0.931 ns). The worst
+hold is at ff from ``scan_in[3]`` into a scan input of lane 0 (+0.077 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S10 (A)
+     - S11 (B)
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +0.710 / +2.587 / +3.050
+     - +0.710 / +2.587 / +3.050
+   * - Setup slack, shift, ss / tt / ff (ns)
+     - +16.962 / +18.042 / +18.505
+     - +16.962 / +18.042 / +18.505
+   * - Hold slack, func and shift, ss / tt / ff (ns)
+     - +0.416 / +0.143 / +0.077
+     - +0.365 / +0.145 / +0.078
+   * - Clock skew (ns), latency (ns), pin slew at tt (ps)
+     - 0.346, 5.664, 118
+     - 0.365, 5.667, 116
+   * - ``cfg_clk`` minus ``pix_clk`` mean arrival, ss / ff (ns)
+     - -0.061 / -0.053
+     - -0.064 / -0.054
+   * - Port skew (ns)
+     - 0.185
+     - 0.189
+   * - IR drop VPWR / VGND (% of 1.8 V), power (mW)
+     - 0.614 / 0.592, 222.0
+     - 0.614 / 0.592, 222.3
+   * - Placed cells, cell area (um2)
+     - 57,366, 626,023
+     - 57,074, 626,825
+   * - Router violations, KLayout DRC, LVS, antenna nets
+     - 0, 0, clean, 0
+     - 0, 0, clean, 0
+   * - ECO figures
+     -
+     - 337 added, 629 removed, 0 resized, 275 moved, 1.07%
+
+TNS is 0 in every mode and corner. The clock pins' slew at typical is 118 ps. The
+thinnest margin is hold at ff on the scan inputs, and in the flow the hold of the
+pixel inputs, which the repair after routing pads (``reva-hold.rst``).

@@ -110,3 +110,24 @@ repair stage reports one track over capacity on an edge that still has free
 tracks, against the 10 over which revision A's stored routes already read in the
 ECO's session. Setting the flow's layer reserve in the ECO stages changed neither
 figure, and the router finished with no violation.
+
+E4: on revision A's layout of L7
+--------------------------------
+
+The same ECO on the new outline, from the stage logs of ``make signoff`` in a clean
+checkout of commit ``b50d7ca``::
+
+    pins: 629 repeaters and 0 diodes removed from the output nets
+    pins: revision A span 12.190 to 1260.630 um, offset 2516.200 um, revision B span 2528.390 to 3776.830 um
+    repair: 337 cells added, 0 resized, 0 moved
+    route: 1199 clock nets held
+    check_eco: added 337, removed 629, resized 0, moved 275, nets rerouted 638
+    check_eco: added, resized and moved 612 = 1.07% of the start
+    check_eco: registers, macros and the clock network are unchanged
+    timing: func  slow setup   0.605 hold   0.282 | pix_in setup   1.234 hold   0.571 | rep_out setup   1.010 hold   0.467
+    timing: func  fast setup   2.954 hold   0.107 | pix_in setup   3.308 hold   0.178 | rep_out setup   3.158 hold   0.107
+
+The incremental global route of the pin stage ends with 13 gcell edges one track
+over the adjusted capacity, all with free tracks, and the router finishes with no
+violation. The output setup slack at ss in revision B is 1.385 ns in the hand-off
+(0.959 ns in E3, on the 4,220 um die, timed by the router).
