@@ -39,9 +39,9 @@ set gaps [arrival_gaps]
 puts [format "cts: pix_clk minus cfg_clk mean arrival before the root delay %.3f ns slow, %.3f ns fast" {*}$gaps]
 
 # cfg_clk root delay
-# The pix_clk tree spans the die and the cfg_clk tree only the configuration registers, so cfg_clk arrives about
-# 2.8 ns early at ss. Delay cells between its port and its tree bring its mean arrival to that of pix_clk at both
-# corners; otherwise every configuration path into the lanes would need hold repair.
+# The pix_clk tree spans the die and the cfg_clk tree only the configuration registers, so cfg_clk arrives early at
+# ss (2.8 ns in layout L6, 0.76 ns in L7). Delay cells between its port and its tree bring its mean arrival to that of
+# pix_clk at both corners; otherwise every configuration path into the lanes would need hold repair.
 proc remove_delay_cell {name} {
   set inst [$::block findInst $name]
   set input [[$inst findITerm A] getNet]

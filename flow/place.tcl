@@ -80,8 +80,8 @@ global_placement -skip_initial_place -timing_driven -routability_driven -density
   {*}[extra_options global_placement]
 
 # Regions
-# They only hold the lanes, the write drivers and the output registers together during global placement. Later repair
-# and clock buffers would belong to none of them and be pushed out of their boxes, so the regions go here.
+# They only hold the write drivers and the output registers together during global placement. Later repair and clock
+# buffers would belong to none of them and be pushed out of their boxes, so the regions go here.
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
