@@ -8,12 +8,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pin_order  # noqa: E402
+import slack_table  # noqa: E402
 
 DESIGN = "sbr"
 CORNERS = {"ss_100C_1v60": (100.0, 1.60), "ff_n40C_1v95": (-40.0, 1.95)}
 SPEFS = {"ss_100C_1v60": "sbr_max.spef", "ff_n40C_1v95": "sbr_min.spef"}
 MODES = ("func", "shift")
-SLACK_GROUPS = ("pix_in_*", "pix_rst_n", "rep_out_*", "s_axi_* inputs", "s_axi_* outputs", "cfg_rst_n")
+SLACK_GROUPS = slack_table.GROUPS
 
 # Pin plan: signal layer by edge, supplies on met5 at both ends of each strap
 SIGNAL_LAYERS = {"north": "met2", "south": "met2", "west": "met3"}
@@ -316,23 +317,9 @@ def resolved_sdc_problems(text, source_name, corner):
 
 
 def check_slack(folder):
-    lines = read_text(os.path.join(folder, "interface_slack.txt")).splitlines()
-    header = [index for index, line in enumerate(lines) if line.startswith("port group")]
-    if len(header) != 1:
-        return ["no table header"]
-    problems = []
-    rows = {}
-    for line in lines[header[0] + 1:]:
-        if not line.strip():
-            continue
-        name = next((group for group in SLACK_GROUPS if line.startswith(group + " ")), None)
-        values = line[len(name):].split() if name else []
-        if values[4:] == ["estimate"]:
-            values = values[:4]
-        if name is None or len(values) != 4:
-            problems.append(f"unparsed line: {line}")
-            continue
-        rows[name] = [float(value) for value in values]
+    rows, problems = slack_table.read_table(os.path.join(folder, "interface_slack.txt"))
+    if problems == ["no table header"]:
+        return problems
     problems += [f"no row for {group}" for group in SLACK_GROUPS if group not in rows]
     columns = ("ss setup", "ss hold", "ff setup", "ff hold")
     for group, values in rows.items():

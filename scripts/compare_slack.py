@@ -4,29 +4,18 @@ import argparse
 import os
 import sys
 
-CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
-GROUPS = ("pix_in_*", "pix_rst_n", "rep_out_*", "s_axi_* inputs", "s_axi_* outputs", "cfg_rst_n")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from slack_table import CORNERS, GROUPS, read_table  # noqa: E402
+
 TOLERANCE_NS = 0.001
 
 
 def table(path):
-    lines = open(path).read().splitlines()
-    header = [index for index, line in enumerate(lines) if line.startswith("port group")]
-    if len(header) != 1:
-        raise ValueError(f"{path} has no table header")
-    rows = {}
-    for line in lines[header[0] + 1:]:
-        if not line.strip():
-            continue
-        group = next((name for name in GROUPS if line.startswith(name + " ")), None)
-        values = line[len(group):].split() if group else []
-        if values[4:] == ["estimate"]:
-            values = values[:4]
-        if group is None or len(values) != 4:
-            raise ValueError(f"unparsed line in {path}: {line}")
-        rows[group] = dict(zip(((corner, side) for corner in CORNERS for side in ("setup", "hold")),
-                               (float(value) for value in values)))
-    return rows
+    rows, problems = read_table(path)
+    if problems:
+        raise ValueError(f"{path}: {problems[0]}")
+    return {group: dict(zip(((corner, side) for corner in CORNERS for side in ("setup", "hold")), values))
+            for group, values in rows.items()}
 
 
 def plain(path):

@@ -9,6 +9,29 @@ SPEFS = {"ss_100C_1v60": "sbr_max.spef", "ff_n40C_1v95": "sbr_min.spef"}
 GROUPS = ("pix_in_*", "pix_rst_n", "rep_out_*", "s_axi_* inputs", "s_axi_* outputs", "cfg_rst_n")
 
 
+def read_table(path):
+    """Rows of an interface slack table, group to its four slacks (ss setup, ss hold, ff setup, ff hold), and the
+    problems met in reading it."""
+    lines = open(path).read().splitlines()
+    header = [index for index, line in enumerate(lines) if line.startswith("port group")]
+    if len(header) != 1:
+        return {}, ["no table header"]
+    rows = {}
+    problems = []
+    for line in lines[header[0] + 1:]:
+        if not line.strip():
+            continue
+        group = next((name for name in GROUPS if line.startswith(name + " ")), None)
+        values = line[len(group):].split() if group else []
+        if values[4:] == ["estimate"]:
+            values = values[:4]
+        if group is None or len(values) != 4:
+            problems.append(f"unparsed line: {line}")
+            continue
+        rows[group] = [float(value) for value in values]
+    return rows, problems
+
+
 def read_rows(path, width):
     rows = {}
     with open(path) as handle:
