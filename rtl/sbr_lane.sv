@@ -66,11 +66,31 @@ module sbr_lane
   logic input_setting_load;
   logic lookup_setting_load;
 
+  logic       table_we;
+  logic [4:0] table_address;
+  logic [7:0] table_data;
+
+  // Weight-table stream
+  // Every lane registers the stream and decodes its own copy of the entry, so
+  // the four tables share no decoder and each can be placed with its lane.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_we <= 1'b0;
+    end else begin
+      table_we <= wt_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_address <= wt_addr;
+    table_data <= wt_data;
+  end
+
   // Lane clock gate
-  // The enable comes from the ungated valid bits and the issue side, so the
-  // gated clock runs on every edge that moves a beat, writes the pending
+  // The enable comes from the ungated valid bits and the stream register, so
+  // the gated clock runs on every edge that moves a beat, writes the pending
   // table or applies reset to the settings copies.
-  assign busy = rst | wt_we | in_valid | (beat_valid != '0);
+  assign busy = rst | table_we | in_valid | (beat_valid != '0);
 
   sbr_clock_gate u_clock_gate (
     .clk         (clk),
@@ -152,9 +172,9 @@ module sbr_lane
     .clk             (lane_clk),
     .rst             (rst),
     .table_load      (lookup_setting_load),
-    .wt_we           (wt_we),
-    .wt_addr         (wt_addr),
-    .wt_data         (wt_data),
+    .wt_we           (table_we),
+    .wt_addr         (table_address),
+    .wt_data         (table_data),
     .repaired_s3     (repaired_s3),
     .scaled_short_s3 (scaled_short_s3),
     .repair_code_s3  (repair_code_s3),
