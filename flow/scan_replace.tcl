@@ -58,11 +58,17 @@ proc scan_area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Follow a net back through buffers to the port that drives it
+# Follow a net back through buffers and inverter pairs to the port that drives it
+# Synthesis may buffer scan_en with two inverters, so an inverter counts too, and the port is returned only when the
+# inverters on the way are even in number.
 proc scan_root_port {net} {
+  set inversions 0
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] == "INPUT"} {
+        if {$inversions % 2} {
+          return ""
+        }
         return [$bterm getName]
       }
     }
@@ -72,7 +78,12 @@ proc scan_root_port {net} {
     }
     set inst [$driver getInst]
     set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {$lib_cell == "" || ![$lib_cell is_buffer]} {
+    if {$lib_cell == ""} {
+      return ""
+    }
+    if {[$lib_cell is_inverter]} {
+      incr inversions
+    } elseif {![$lib_cell is_buffer]} {
       return ""
     }
     set net [[$inst getFirstInput] getNet]
