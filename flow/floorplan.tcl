@@ -48,21 +48,21 @@ if {[dict size $macros] != 13} {
 }
 
 # Band sizes
-# The north row fixes the width: seven macros, six channels sized for the nets that cross the row, and a routing gap
-# at each end for the side pins of LONG0 and LONG5. About 1,060 nets cross the north row, and the 40 um channels of run
-# A3 offered 966 tracks across it, so the channels are 60 um. The south row stands in three pairs, with a narrow gap
-# inside each pair for the facing side pins, which leaves four lane zones of equal width: one at each end and two
-# between the pairs. The centre strip carries the lanes' wiring along the die, which overflowed global routing at
-# 120 um (run A3), and at 160 um still by a few tracks in columns above the entrances of the lane zones (A6).
+# The north row fixes the width: seven macros, six channels for the nets that cross the row, and a routing gap at
+# each end for the side pins of LONG0 and LONG5. With the input path held in the input strip, about 260 nets cross
+# the north row by function (doc/plan.rst), and a 25 um channel offers about 74 tracks after reserve. The south row
+# stands in three pairs, with a narrow gap inside each pair for the facing side pins, which leaves four lane zones of
+# equal width: one at each end and two between the pairs. The height follows from the specification's outline, and
+# the centre strip, which carries the lanes' wiring along the die, takes what the other bands leave.
+set die_area_goal 3880000.0
 set end_gap 25.0
-set north_channel 60.0
+set north_channel 25.0
 set pair_gap 16.0
 set core_width [expr {ceil((7 * $macro_width + 6 * $north_channel + 2 * $end_gap) / $site_width) * $site_width}]
 set lane_zone [expr {($core_width - 6 * $macro_width - 3 * $pair_gap) / 4}]
-set north_strip 40.0
-set south_strip 75.0
+set north_strip 38.0
+set south_strip 70.0
 set corridor 55.0
-set centre_strip 180.0
 set repeater_rows 1
 set macro_halo 6.0
 
@@ -80,13 +80,15 @@ foreach inst [$block getInsts] {
 set corridor_block [expr {$corridor - 2 * $repeater_rows * $row_height}]
 set gap_area [expr {2 * $end_gap * ($macro_height + 2 * $macro_halo) + (6 * $north_channel + 3 * $pair_gap) * $macro_height}]
 set fixed_area [expr {13 * $macro_width * $macro_height + $corridor_block * $core_width + $gap_area}]
-set rows [expr {int(ceil(($north_strip + 2 * $macro_height + $centre_strip + $south_strip) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
 
 # Outline
 # The die margin holds the pins and the ends of the top straps, and keeps the core on the site grid.
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set rows [expr {int(floor(($die_area_goal / $die_width - 2 * $margin_y) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -341,22 +343,91 @@ foreach inst [$block getInsts] {
   if {![regexp {^(din0|wmask0)} [[[lindex $loads 0] getMTerm] getName]]} continue
   dict lappend write_drivers [lindex $targets 0] $inst
 }
-# The placer keeps every other cell out of a region, so each region is only a few rows deep.
+# The placer keeps every other cell out of a region, so each region is only a few rows deep. The write drivers of the
+# north row join the input strip's region below.
 set write_rows 3
+set input_strip_cells {}
 dict for {slot macro} $macros {
   if {![dict exists $write_drivers [$macro getName]]} continue
+  if {[$macro getOrient] eq "MX"} {
+    lappend input_strip_cells {*}[dict get $write_drivers [$macro getName]]
+    continue
+  }
   set box [$macro getBBox]
   set x0 [expr {[$box xMin] / double($dbu)}]
   set x1 [expr {[$box xMax] / double($dbu)}]
-  if {[$macro getOrient] eq "MX"} {
-    set y0 [expr {[$box yMax] / double($dbu) + $macro_halo}]
-    set y1 [expr {$y0 + $write_rows * $row_height}]
-  } else {
-    set y1 [expr {[$box yMin] / double($dbu) - $macro_halo}]
-    set y0 [expr {$y1 - $write_rows * $row_height}]
-  }
+  set y1 [expr {[$box yMin] / double($dbu) - $macro_halo}]
+  set y0 [expr {$y1 - $write_rows * $row_height}]
   add_region write_$slot $x0 $y0 $x1 $y1 [dict get $write_drivers [$macro getName]]
 }
+
+# Input strip
+# The input registers, the hold register, the write pipeline of both exposures and the incoming clip flags stay
+# between the pins and the north row, with the logic that feeds only them. Nothing else may be placed there, so the
+# lanes keep to the centre strip and only the short exposure's write data, the clip flags and the schedule cross the
+# row.
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [regexp {^u_input[./](input_|hold_|write_(long|short)_|level_|incoming_clipped)} [$inst getName]]} {
+    lappend input_strip_cells $inst
+  }
+}
+set members [dict create]
+foreach inst $input_strip_cells {
+  dict set members [$inst getName] 1
+}
+set register_count [dict size $members]
+
+# Fan-in that serves only the strip, walked back from the registers
+proc inputs_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return $drivers
+}
+proc serves_only {inst members} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      incr loads
+      if {![dict exists $members [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  expr {$loads > 0}
+}
+set pending $input_strip_cells
+while {[llength $pending] > 0} {
+  set next {}
+  foreach inst $pending {
+    foreach driver [inputs_drivers $inst] {
+      if {[dict exists $members [$driver getName]] || [is_register $driver] || [[$driver getMaster] isBlock]} continue
+      if {[serves_only $driver $members]} {
+        dict set members [$driver getName] 1
+        lappend input_strip_cells $driver
+        lappend next $driver
+      }
+    }
+  }
+  set pending $next
+}
+puts [format "floorplan: input strip holds %d registers and %d cells of their fan-in" $register_count \
+  [expr {[dict size $members] - $register_count}]]
+add_region input_strip $core_x0 [expr {$north_top + $macro_halo}] $core_x1 $core_y1 $input_strip_cells
 
 # Output registers sit in their lane's zone, next to the corridor. The bus then runs along the corridor to either end
 # of the die without moving a register.

@@ -53,7 +53,8 @@ puts "place: [llength $port_buffers] port buffers"
 
 # The placer would pull each port buffer towards its register, which leaves the long wire on the port side, where
 # the untouchable buffer cannot repair it. So each buffer goes to the core edge beside its pin, is legalized there
-# and then stays fixed, and repair buffers the wire between it and its register instead.
+# and then stays fixed, and repair buffers the wire between it and its register instead. A buffer whose place lies in
+# a register region joins it, since the legalizer would otherwise push it out of the region, across the macro row.
 set core [$block getCoreArea]
 foreach name $port_buffers {
   set inst [$block findInst $name]
@@ -68,6 +69,13 @@ foreach name $port_buffers {
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
   $inst setLocation $x $y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+      }
+    }
+  }
 }
 pad_cells
 detailed_placement

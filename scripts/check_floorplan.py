@@ -91,8 +91,8 @@ def row_check(row, orientation, least_channels, name):
     return xs
 
 
-# Floors under the planned north channels of 60 um, the 16 um gaps inside the south pairs and the lane zones of 210 um
-north_x = row_check(NORTH_ROW, "FS", [35.0] * 6, "north_row")
+# Floors under the planned north channels of 25 um, the 16 um gaps inside the south pairs and the lane zones of 158 um
+north_x = row_check(NORTH_ROW, "FS", [20.0] * 6, "north_row")
 south_x = row_check(SOUTH_ROW, "N", [12.0, 150.0, 12.0, 150.0, 12.0], "south_row")
 north_y = macros["long0"][0][1]
 south_y = macros["short0"][0][1]
