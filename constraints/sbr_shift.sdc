@@ -8,7 +8,8 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls
-# The tester holds scan_en and scan_mode high for the whole shift, so every register takes its scan input.
+# The tester holds scan_en and scan_mode high for the whole shift. scan_en alone makes every register take its scan
+# input, because no logic reads scan_mode.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -9,7 +9,8 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls
-# scan_en and scan_mode are held low by the SoC outside test, so the scan muxes, clock-gate test enables and reset bypass are idle.
+# scan_en and scan_mode are held low by the SoC outside test, so the scan muxes and clock-gate test enables are idle.
+# No logic reads scan_mode, so its case analysis changes no timing.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
