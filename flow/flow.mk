@@ -28,12 +28,17 @@ layout: $(SBR_BUILD)/final/sbr.gds
 layout_image: $(SBR_BUILD)/final/sbr.png
 
 # Run-time SRAM views
-# The LEF gets an antenna gate area on each input pin. The Liberty's 0.04 ns slew limit on the address and mask pins,
-# which no driver meets, becomes the 0.5 ns that the view gives its other inputs, so repair still buffers those nets.
-# Both copies stay outside the repository.
-$(SBR_BUILD)/views/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef $(SBR_ROOT)/flow/flow.mk
+# The kit's LEF gives no antenna gate area, so the antenna check would see no gate behind the SRAM inputs. The copy gets
+# each input pin's real gate area, summed as W x L over the gates that the pin reaches in the macro's SPICE netlist in
+# the PDK. Data, address, mask, csb and web pins reach the D input of one sky130_fd_bd_sram__openram_dff (X1009, nfet
+# 1 x 0.15 um, and X1010, pfet 3 x 0.15 um), 0.6 um2. clk0 and clk1 reach the first pinv_6 of their clock driver
+# (pdriver_1 or pdriver_6: pfet 1.12 x 0.15 um, nfet 0.36 x 0.15 um), 0.222 um2.
+# The Liberty's 0.04 ns slew limit on the address and mask pins, which no driver meets, becomes the 0.5 ns that the view
+# gives its other inputs, so repair still buffers those nets. Both copies stay outside the repository.
+$(SBR_BUILD)/views/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef $(SRAM_VIEWS)/spice/$(SRAM).spice \
+    $(SBR_ROOT)/scripts/sram_gate_area.py $(SBR_ROOT)/flow/flow.mk
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	python3 $(SBR_ROOT)/scripts/sram_gate_area.py $(SRAM_VIEWS)/spice/$(SRAM).spice $(SRAM) --lef $< --output $@
 
 $(SBR_BUILD)/views/$(SRAM).lib: $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib $(SBR_ROOT)/flow/flow.mk
 	@mkdir -p $(@D)
