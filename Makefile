@@ -29,21 +29,21 @@ bench:
 include tools/bench_l2.mk
 
 # Synthesis, redone when the RTL, constraints or script change
-# One run: its folder under the project and the settings it passes to the synthesis script. The flat run at four
-# lanes feeds the layout; the others count cells by unit (every module kept) and at two lanes.
-define synthesis_run
-$(CURDIR)/$(1)/inputs.sha: FORCE
-	@$$(STAMP) $$@ $$(RTL) constraints/sbr_func.sdc $$(SYNTH_SCRIPT) design.json
-
-$(CURDIR)/$(1)/sbr.v: $(CURDIR)/$(1)/inputs.sha
-	$(2) $$(SYNTH) $$(SYNTH_SCRIPT) $(1) $$(THREADS) $$(RTL) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
-endef
-
+# The flat run at four lanes feeds the layout. The others count cells by unit (every module kept) and at two lanes,
+# with the settings that they pass to the synthesis script.
 L2_BUILD := build/sbr_l2
-$(eval $(call synthesis_run,$(BUILD)/synth,))
-$(eval $(call synthesis_run,$(BUILD)/units,SBR_KEEP_MODULES=1))
-$(eval $(call synthesis_run,$(L2_BUILD)/synth,SBR_LANES=2))
-$(eval $(call synthesis_run,$(L2_BUILD)/units,SBR_LANES=2 SBR_KEEP_MODULES=1))
+SYNTH_RUNS := $(BUILD)/synth $(BUILD)/units $(L2_BUILD)/synth $(L2_BUILD)/units
+
+SYNTH_SETTINGS :=
+$(CURDIR)/$(BUILD)/units/sbr.v: SYNTH_SETTINGS := SBR_KEEP_MODULES=1
+$(CURDIR)/$(L2_BUILD)/synth/sbr.v: SYNTH_SETTINGS := SBR_LANES=2
+$(CURDIR)/$(L2_BUILD)/units/sbr.v: SYNTH_SETTINGS := SBR_LANES=2 SBR_KEEP_MODULES=1
+
+$(SYNTH_RUNS:%=$(CURDIR)/%/inputs.sha): FORCE
+	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
+
+$(SYNTH_RUNS:%=$(CURDIR)/%/sbr.v): $(CURDIR)/%/sbr.v: $(CURDIR)/%/inputs.sha
+	$(SYNTH_SETTINGS) $(SYNTH) $(SYNTH_SCRIPT) $* $(THREADS) $(RTL) > $*/synth.log 2>&1 || (tail -30 $*/synth.log; exit 1)
 
 synth: $(SBR_BUILD)/synth/sbr.v
 

@@ -45,60 +45,39 @@ $(SBR_BUILD)/views/$(SRAM).lib: $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib $(SBR_
 	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
 
 # Stamp of a stage's inputs
-define stamp_inputs
-	@$(SBR_ROOT)/scripts/stamp.sh $@ $(filter-out FORCE,$^)
-endef
+stamp_inputs = @$(SBR_ROOT)/scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
-# One stage: script, log and run time
-define run_stage
-	@rm -f $(SBR_BUILD)/$(1)/sbr.odb
-	@echo "layout stage $(1)"
-	@start=$$(date +%s); \
-	cd $(SBR_ROOT) && $(PNR_RUN) flow/$(1).tcl > $(SBR_BUILD)/$(1)/log.txt 2>&1; status=$$?; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" > $(SBR_BUILD)/$(1)/runtime.txt; \
-	if [ $$status -ne 0 ] || [ ! -f $(SBR_BUILD)/$(1)/sbr.odb ]; then \
-	  tail -n 30 $(SBR_BUILD)/$(1)/log.txt; echo "layout stage $(1) failed"; rm -f $(SBR_BUILD)/$(1)/sbr.odb; exit 1; \
-	fi; \
-	cat $(SBR_BUILD)/$(1)/runtime.txt
-endef
+# Stages
+# Each stage runs flow/<stage>.tcl and keeps its database, log and run time in a folder of the same name.
+LAYOUT_STAGES := floorplan power place cts global_route detail_route final
 
+$(LAYOUT_STAGES:%=$(SBR_BUILD)/%/sbr.odb): $(SBR_BUILD)/%/sbr.odb: $(SBR_BUILD)/%/inputs.sha256
+	@cd $(SBR_ROOT) && scripts/run_stage.sh $* $(SBR_BUILD) $(PNR_RUN) flow/$*.tcl
+
+# Inputs of each stage
 $(SBR_BUILD)/floorplan/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/floorplan.tcl $(SBR_NETLIST) \
     $(wildcard $(SBR_ROOT)/flow/scan_replace.tcl) FORCE
 	$(stamp_inputs)
-$(SBR_BUILD)/floorplan/sbr.odb: $(SBR_BUILD)/floorplan/inputs.sha256
-	$(call run_stage,floorplan)
 
 $(SBR_BUILD)/power/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/power.tcl $(SBR_BUILD)/floorplan/sbr.odb FORCE
 	$(stamp_inputs)
-$(SBR_BUILD)/power/sbr.odb: $(SBR_BUILD)/power/inputs.sha256
-	$(call run_stage,power)
 
 $(SBR_BUILD)/place/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/place.tcl $(SBR_BUILD)/power/sbr.odb \
     $(wildcard $(SBR_ROOT)/flow/scan_stitch.tcl) FORCE
 	$(stamp_inputs)
-$(SBR_BUILD)/place/sbr.odb: $(SBR_BUILD)/place/inputs.sha256
-	$(call run_stage,place)
 
 $(SBR_BUILD)/cts/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/cts.tcl $(SBR_BUILD)/place/sbr.odb FORCE
 	$(stamp_inputs)
-$(SBR_BUILD)/cts/sbr.odb: $(SBR_BUILD)/cts/inputs.sha256
-	$(call run_stage,cts)
 
 $(SBR_BUILD)/global_route/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/global_route.tcl $(SBR_BUILD)/cts/sbr.odb FORCE
 	$(stamp_inputs)
-$(SBR_BUILD)/global_route/sbr.odb: $(SBR_BUILD)/global_route/inputs.sha256
-	$(call run_stage,global_route)
 
 $(SBR_BUILD)/detail_route/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/detail_route.tcl \
     $(SBR_BUILD)/global_route/sbr.odb FORCE
 	$(stamp_inputs)
-$(SBR_BUILD)/detail_route/sbr.odb: $(SBR_BUILD)/detail_route/inputs.sha256
-	$(call run_stage,detail_route)
 
 $(SBR_BUILD)/final/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/final.tcl $(SBR_BUILD)/detail_route/sbr.odb FORCE
 	$(stamp_inputs)
-$(SBR_BUILD)/final/sbr.odb: $(SBR_BUILD)/final/inputs.sha256
-	$(call run_stage,final)
 
 # GDS, merged by KLayout from the final DEF and the cells' and SRAM's own layouts
 $(SBR_BUILD)/final/gds.sha256: $(SBR_ROOT)/flow/gds.py $(SBR_BUILD)/final/sbr.odb FORCE
