@@ -10,12 +10,14 @@ proc ::pnr_hook::after_load {} {
 # of input registers in the north strip exceeded (164.7 ps) without it.
 set ::pnr_options(clock_tree_synthesis) {-max_skew 0.45 -max_sink_slew 0.2}
 
-# Repair on extracted parasitics after detailed routing, with its own routing and antenna passes
-proc ::pnr_hook::after_route {} {
-  repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
-}
-
 # Hold repair pads only the ends under the stage's margin. By default it also pads ends that already meet the margin,
 # which at the global route took 3,215 cells for 15 ends under 0.05 ns.
 set ::pnr_options(repair_timing_hold) {-hold_missed_only}
+
+# Repair on extracted parasitics after detailed routing, with its own routing and antenna passes
+# Its hold repair gets the same option as the earlier stages. Without it, 5 ends under 0.05 ns in layout L7 took 1,152
+# buffers.
+proc ::pnr_hook::after_route {} {
+  repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 -hold_args $::pnr_options(repair_timing_hold) \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
