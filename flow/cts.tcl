@@ -22,10 +22,64 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
-# Mean arrivals
-# The port budgets and the cfg_clk root delay both count from the mean clock arrival at the registers.
+# Port registers
+# Registers whose D is driven by a pix_in_* port, directly or through buffers, and those that drive a rep_out_* port
 set ::clock_tree_built 1
 set corners {slow fast}
+proc is_plain_buffer {inst} {
+  regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]
+}
+proc port_registers {pattern direction} {
+  set registers {}
+  set nets {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "in" && [$iterm isInputSignal]} {
+        if {[is_plain_buffer $inst]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "D"} {
+          lappend registers $inst
+        }
+      } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+        if {[is_plain_buffer $inst]} {
+          lappend nets [[$inst findITerm A] getNet]
+        } elseif {[$inst findITerm CLK] ne "NULL"} {
+          lappend registers $inst
+        }
+      }
+    }
+  }
+  lsort -unique $registers
+}
+set input_registers [port_registers pix_in_* in]
+set output_registers [port_registers rep_out_* out]
+if {![llength $input_registers] || ![llength $output_registers]} {
+  error "cts: no input or no output registers found from the pixel ports"
+}
+
+# Arrivals of the port registers against the mean, the reference of the port budgets
+estimate_parasitics -placement
+set arrivals [::clock_arrival::sinks pix_clk]
+foreach corner $corners {
+  set all [dict get $arrivals $corner]
+  set mean [::clock_arrival::mean $all]
+  foreach {name registers} [list input $input_registers output $output_registers] {
+    set values [lmap register $registers { dict get $all [sta::db_to_sta_pin [$register findITerm CLK]] }]
+    puts [format "cts: %s pix_clk arrival at %d %s registers, mean %+.3f, min %+.3f, max %+.3f ns from the mean %.3f ns" \
+      $corner [llength $values] $name [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}] \
+      [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] $mean]
+  }
+}
+
+# Mean arrivals
+# The port budgets and the cfg_clk root delay both count from the mean clock arrival at the registers.
 proc arrival_gaps {} {
   lmap corner $::corners { expr {[mean_clock_arrival pix_clk $corner] - [mean_clock_arrival cfg_clk $corner]} }
 }
