@@ -25,7 +25,6 @@ detailed_placement
 # Port registers
 # Registers whose D is driven by a pix_in_* port, directly or through buffers, and those that drive a rep_out_* port
 set ::clock_tree_built 1
-set corners {slow fast}
 proc is_plain_buffer {inst} {
   regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]
 }
@@ -78,32 +77,11 @@ foreach corner $corners {
   }
 }
 
-# Mean arrivals
-# The port budgets and the cfg_clk root delay both count from the mean clock arrival at the registers.
-proc arrival_gaps {} {
-  lmap corner $::corners { expr {[mean_clock_arrival pix_clk $corner] - [mean_clock_arrival cfg_clk $corner]} }
-}
-proc worst_gap {gaps} {
-  tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
-}
-
 # cfg_clk root delay
 # The pix_clk tree spans the die and the cfg_clk tree only the configuration registers, so cfg_clk arrives early at
 # ss (2.8 ns in layout L6, 0.76 ns in L7). Delay cells between its port and its tree bring its mean arrival to that of
-# pix_clk at both corners; otherwise every configuration path into the lanes would need hold repair.
-proc remove_delay_cell {name} {
-  set inst [$::block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
+# pix_clk at both corners; otherwise every configuration path into the lanes would need hold repair. The port budgets
+# count from the same mean arrivals.
 set cfg_port [$block findBTerm cfg_clk]
 set cfg_box [$cfg_port getBBox]
 set cfg_location [list [expr {[$cfg_box xMax] / double($dbu) + 10}] [expr {[$cfg_box yMin] / double($dbu)}]]
@@ -114,61 +92,54 @@ proc insert_delay_cell {cell} {
   return $name
 }
 
+# Mean arrivals before the root delay
+# The delay cells change cfg_clk only, so the pix_clk means are taken once.
+estimate_parasitics -placement
+set pixel_means [lmap corner $corners { mean_clock_arrival pix_clk $corner }]
+set gaps [arrival_gaps $pixel_means]
+puts [format "cts: pix_clk minus cfg_clk mean arrival before the root delay %.3f ns slow, %.3f ns fast" {*}$gaps]
+
 # A pair of each delay cell is tried to learn what one cell in a chain gains at each corner. The long delay cell gains
 # more at the slow corner, relative to the fast one, than the tree does, and a small buffer less, so the count of each
-# is chosen to bring both corners closest together, and the chain is then measured as built. A chain already there is
-# taken out first, so the balance can be made again once repair has changed the tree.
+# is chosen to bring both corners closest together, and the chain is then measured as built.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
-proc balance_cfg_root {when} {
-  foreach inst [$::block getInsts] {
-    if {[string match cfg_clk_root_delay* [$inst getName]]} {
-      remove_delay_cell [$inst getName]
-    }
-  }
-  estimate_parasitics -placement
-  set gaps [arrival_gaps]
-  puts [format "cts: %s, pix_clk minus cfg_clk mean arrival before the root delay %.3f ns slow, %.3f ns fast" $when {*}$gaps]
-  set steps {}
-  foreach cell $::delay_cells {
-    set pair [list [insert_delay_cell $cell] [insert_delay_cell $cell]]
-    lappend steps [lmap before $gaps after [arrival_gaps] { expr {($before - $after) / 2} }]
-    foreach name $pair {
-      remove_delay_cell $name
-    }
-  }
-  estimate_parasitics -placement
-  set best {}
-  for {set long 0} {$long <= 15} {incr long} {
-    for {set short 0} {$short <= 15} {incr short} {
-      set predicted [lmap gap $gaps long_step [lindex $steps 0] short_step [lindex $steps 1] {
-        expr {$gap - $long * $long_step - $short * $short_step}
-      }]
-      set cost [expr {[worst_gap $predicted] + 0.001 * ($long + $short)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $long $short]
-      }
-    }
-  }
-  lassign $best cost long short
-  for {set index 0} {$index < $long} {incr index} {
-    insert_delay_cell [lindex $::delay_cells 0]
-  }
-  for {set index 0} {$index < $short} {incr index} {
-    insert_delay_cell [lindex $::delay_cells 1]
-  }
-  set gaps [arrival_gaps]
-  puts [format "cts: %d delay cells and %d buffers on the cfg_clk root, pix_clk minus cfg_clk mean arrival %.3f ns slow,\
- %.3f ns fast" $long $short {*}$gaps]
-  foreach corner $::corners {
-    puts [format "cts: %s mean arrival pix_clk %.3f ns, cfg_clk %.3f ns" $corner [mean_clock_arrival pix_clk $corner] \
-      [mean_clock_arrival cfg_clk $corner]]
-  }
-  if {[worst_gap $gaps] > 0.3} {
-    error "cfg_clk mean arrival stays [format %.3f [worst_gap $gaps]] ns from that of pix_clk"
+set steps {}
+foreach cell $delay_cells {
+  set pair [list [insert_delay_cell $cell] [insert_delay_cell $cell]]
+  lappend steps [lmap before $gaps after [arrival_gaps $pixel_means] { expr {($before - $after) / 2} }]
+  foreach name $pair {
+    remove_delay_cell $name
   }
 }
 estimate_parasitics -placement
-balance_cfg_root "tree built"
+set best {}
+for {set long 0} {$long <= 15} {incr long} {
+  for {set short 0} {$short <= 15} {incr short} {
+    set predicted [lmap gap $gaps long_step [lindex $steps 0] short_step [lindex $steps 1] {
+      expr {$gap - $long * $long_step - $short * $short_step}
+    }]
+    set cost [expr {[worst_gap $predicted] + 0.001 * ($long + $short)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $long $short]
+    }
+  }
+}
+lassign $best cost long short
+for {set index 0} {$index < $long} {incr index} {
+  insert_delay_cell [lindex $delay_cells 0]
+}
+for {set index 0} {$index < $short} {incr index} {
+  insert_delay_cell [lindex $delay_cells 1]
+}
+set gaps [arrival_gaps $pixel_means]
+puts [format "cts: %d delay cells and %d buffers on the cfg_clk root, pix_clk minus cfg_clk mean arrival %.3f ns slow,\
+ %.3f ns fast" $long $short {*}$gaps]
+foreach corner $corners pixel $pixel_means {
+  puts [format "cts: %s mean arrival pix_clk %.3f ns, cfg_clk %.3f ns" $corner $pixel [mean_clock_arrival cfg_clk $corner]]
+}
+if {[worst_gap $gaps] > 0.3} {
+  error "cfg_clk mean arrival stays [format %.3f [worst_gap $gaps]] ns from that of pix_clk"
+}
 pad_cells
 detailed_placement
 
@@ -185,20 +156,6 @@ set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin(cts) {*}[extra_options repair_timing] {*}[extra_options repair_timing_hold]
 set cells_hold [llength [$block getInsts]]
 puts "cts: setup repair added [expr {$cells_setup - $cells_before}] cells, hold repair [expr {$cells_hold - $cells_setup}]"
-pad_cells
-detailed_placement
-
-# Root delay again
-# Setup repair moves registers and resizes the tree's leaves, which shifted the pix_clk mean by 0.27 ns at ss in run
-# A12 and left cfg_clk 0.35 ns late there. The chain is chosen again on the repaired tree, and hold is repaired for
-# what that moves.
-estimate_parasitics -placement
-balance_cfg_root "after repair"
-pad_cells
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin(cts) {*}[extra_options repair_timing] {*}[extra_options repair_timing_hold]
-puts "cts: hold repair after the root delay added [expr {[llength [$block getInsts]] - $cells_hold}] cells"
 pad_cells
 detailed_placement
 check_placement -verbose

@@ -23,6 +23,73 @@ if {[ant::antenna_violation_count] > 0} {
   check_antennas -report_file $folder/antenna.rpt
 }
 
+# cfg_clk root delay on extracted wires
+# The clock tree stage chooses the chain on estimated wires, which misjudge the long pix_clk tree and the small cfg_clk
+# tree by different amounts: extracted, cfg_clk came out 0.32 to 0.36 ns later than pix_clk at ss in runs A11 to A13,
+# over the 0.3 ns that the clock report allows. Each chain cell's delay is read here on extracted parasitics, the cells
+# whose removal brings the two mean arrivals closest at both corners are taken out, and their nets are routed again.
+define_process_corner -ext_model_index 0 X
+proc extracted_gaps {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::folder/root_delay.spef
+  read_spef $::folder/root_delay.spef
+  arrival_gaps
+}
+set gaps [extracted_gaps]
+puts [format "detail_route: pix_clk minus cfg_clk mean arrival on extracted wires %.3f ns slow, %.3f ns fast" {*}$gaps]
+proc rising_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(cfg_clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising cfg_clk arrival at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2}
+}
+set chain {}
+foreach inst [get_cells cfg_clk_root_delay*] {
+  set name [get_full_name $inst]
+  set delays [lmap corner $corners {
+    expr {[rising_arrival [get_pins $name/X] $corner] - [rising_arrival [get_pins $name/A] $corner]}
+  }]
+  lappend chain [list $name [get_property $inst ref_name] $delays]
+}
+if {![llength $chain]} {
+  error "no cfg_clk root delay cells found"
+}
+
+# Cells are taken out shortest first, and the count that leaves the smaller worst gap wins.
+set chain [lsort -real -index {2 0} $chain]
+set best [list [worst_gap $gaps] 0]
+set predicted $gaps
+foreach cell $chain count [lsearch -all $chain *] {
+  set predicted [lmap gap $predicted delay [lindex $cell 2] { expr {$gap + $delay} }]
+  if {[worst_gap $predicted] + 0.02 < [lindex $best 0]} {
+    set best [list [worst_gap $predicted] [expr {$count + 1}]]
+  }
+}
+set removed [lrange $chain 0 [expr {[lindex $best 1] - 1}]]
+if {[llength $removed]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach cell $removed {
+    set inst [$block findInst [lindex $cell 0]]
+    set input [[$inst findITerm A] getNet]
+    remove_delay_cell [lindex $cell 0]
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    puts "detail_route: took [lindex $cell 0] ([lindex $cell 1]) out of the cfg_clk root"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+    {*}[extra_options detailed_route]
+  check_antennas -report_file $folder/antenna.rpt
+  set gaps [extracted_gaps]
+}
+puts [format "detail_route: %d cells taken out of the cfg_clk root, pix_clk minus cfg_clk mean arrival %.3f ns slow,\
+ %.3f ns fast" [llength $removed] {*}$gaps]
+
 hook after_route
 hook before_save
 save_stage detail_route

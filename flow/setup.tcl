@@ -77,6 +77,34 @@ proc read_constraints {} {
   }
 }
 
+# Mean arrivals of the two clocks and the cfg_clk root delay
+# The clock tree stage builds the root delay, and the detailed route stage trims it on extracted wires.
+set corners {slow fast}
+# Each call measures every register of both clocks, so a caller that changes only cfg_clk may pass the pix_clk means.
+proc arrival_gaps {{pixel_means {}}} {
+  if {$pixel_means eq ""} {
+    set pixel_means [lmap corner $::corners { mean_clock_arrival pix_clk $corner }]
+  }
+  lmap corner $::corners pixel $pixel_means { expr {$pixel - [mean_clock_arrival cfg_clk $corner]} }
+}
+proc worst_gap {gaps} {
+  tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+proc remove_delay_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Hold repair margin by stage, in ns
 set hold_margin(cts) 0.1
 set hold_margin(global_route) 0.05
