@@ -246,3 +246,80 @@ listed. Runs A1 to A9 are recorded in ``runs/reva-outline.rst``.
      - Corrected in the plan, which now gives the figures of the layout that is
        signed off.
      - None (documentation)
+
+Floorplan at the outline
+------------------------
+
+The floorplan was changed once more to reach the specification's outline: the input
+path held in the input strip, north channels of 25 um sized from a cut budget, the
+height taken from the 3.88 mm2 outline, and each lane decoding its own copy of the
+weight-table stream. One reviewer with only the requirements and the plan reviewed
+it after runs A10 and A11 had been laid out and before any sign-off of the new
+layout. Runs A10 to A14 are recorded in ``runs/reva-area.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R4-1
+     - The input strip is 36 um high and the met5 straps of one supply are 52 um
+       apart, so at about one offset in four a supply gets no met5 strap over the
+       strip, and its cells hang on met1 rails and the odd met4 strap in a
+       channel.
+     - Medium
+     - Does not hold in this layout: a VGND strap at y = 1,045.9 um and a VPWR
+       strap at 1,062.5 um cross the strip. The plan now names them.
+     - Sign-off items ``grid`` and ``ir`` of run S12
+   * - R4-2
+     - Rows under the corridor keep their met1 rails, which leaves 192 tracks
+       for 207 nets at the worst cut.
+     - Medium
+     - Does not hold. Rows under every hard blockage are cut, so the corridor
+       has no rails (as for R3-5).
+     - Floorplan check item ``output_corridor``, global route of run A14
+   * - R4-3
+     - Revision B's output slack has no figure, and its longest output net is as
+       long as revision A's with 0.9 ns less budget. The plan said both that the
+       input registers take the pins with no logic and that port buffers sit at
+       the pins.
+     - Medium
+     - The plan gives the port buffer and points to the interface slack of both
+       revisions in the integration notes.
+     - Sign-off of revision B (run S13), interface slack of ``rep_out_*``
+   * - R4-4
+     - The utilization figures count the macros' halos as free area. Without them
+       the measure is about 58% at the start.
+     - Medium
+     - The plan gives both figures. The floorplan check keeps its measure, and
+       both are above the specification's 55%.
+     - Floorplan check item ``utilization``
+   * - R4-5
+     - The bands add up to 1,062.0 um in a core of 1,060.8 um.
+     - Low
+     - Corrected to the floorplan stage's figures (35.9, 161.4 and 68.5 um).
+     - None (documentation)
+   * - R4-6
+     - A 25 um channel offers 74 tracks after the strap and reserve, not 76, and
+       the side pins of the north macros take 19 of them in each channel.
+     - Low
+     - Corrected. The 459 tracks left carry the 262 nets counted by function and
+       the 356 measured in run A11.
+     - Global route of run A14, with no overflow in the north row
+   * - R4-7
+     - The die is 3.31:1 against about 3.5:1. At 3.5:1 the same area gives 103 um
+       more width and a centre strip of about 130 um.
+     - Low
+     - No change. The north row routes at its present width, and the centre
+       strip binds: run A3 overflowed along a strip of 120 um. The floorplan
+       check holds the ratio between 3.2 and 3.8.
+     - Floorplan check item ``aspect_ratio``, runs A3 and A14
+   * - R4-8
+     - The rejected arrangement loses 0.19 mm2 of zone area, not 0.25.
+     - Low
+     - Corrected.
+     - None (documentation)

@@ -188,19 +188,26 @@ Every command from ``cfg_clk`` to ``pix_clk`` acts in exactly one ``pix_clk``
 cycle, and every signal back is a level held for at least two ``pix_clk`` cycles.
 
 The ``pix_clk`` tree spans the die and the ``cfg_clk`` tree only the configuration
-registers, so ``cfg_clk`` would arrive early (0.76 ns at the slow corner in layout
-L7, 2.8 ns in L6, where those registers sat closer together) and every
-configuration path into the lanes would need hold repair. The clock tree stage
-measures one pair each of a long delay cell (``clkdlybuf4s50``) and a small buffer
-(``clkbuf_2``), chooses the count of each that brings both corners closest, and
-inserts them at the ``cfg_clk`` root. In layout L7 that is five buffers, and the mean arrivals at the registers differ by
-+0.109 ns at ss and -0.076 ns at ff (``make clock-report``). The tree builder is
-bounded to 0.45 ns of skew and 0.2 ns of sink slew at ss. It builds the ``pix_clk``
-tree itself from the west pin, not as the hand-built trunk and spine that the plan
-first described; the registers' arrivals spread over 0.287 ns at ss and 0.135 ns at
-ff. A trial of the trunk and spine on the earlier floorplan saved 0.36 ns of
-insertion delay but left more clock pins over the 150 ps slew limit at typical,
-with half again as many tree cells and 68 copies of the lane clock gates, so it was not adopted (``runs/reva-clock-trunk.rst``).
+registers, so ``cfg_clk`` would arrive early (3.5 ns at the slow corner before its
+root delay in layout A14) and every configuration path into the lanes would need
+hold repair. The clock tree stage measures one pair each of a long delay cell
+(``clkdlybuf4s50``) and a small buffer (``clkbuf_2``), chooses the count of each
+that brings both corners closest on estimated wires, and inserts them at the
+``cfg_clk`` root: three delay cells and six buffers in layout A14. The estimate
+misjudges the long ``pix_clk`` tree and the small ``cfg_clk`` tree by different
+amounts, so after detailed routing the stage reads each chain cell's delay on
+extracted wires and takes out those whose removal brings the two means closest.
+In A14 two buffers came out, and the mean arrivals at the registers differ by
++0.044 ns at ss and -0.051 ns at ff (``make clock-report``), where the estimate had
+left 0.42 ns at ss.
+
+The tree builder is bounded to 0.45 ns of skew and 0.2 ns of sink slew at ss. It
+builds the ``pix_clk`` tree itself from the west pin, not as the hand-built trunk
+and spine that the plan first described; the registers' arrivals spread over
+0.311 ns at ss and 0.134 ns at ff. A trial of the trunk and spine on an earlier
+floorplan saved 0.36 ns of insertion delay but left more clock pins over the 150 ps
+slew limit at typical, with half again as many tree cells and 68 copies of the lane
+clock gates, so it was not adopted (``runs/reva-clock-trunk.rst``).
 
 Each reset enters a two-flop synchronizer, which alone has an asynchronous clear.
 Its output is a synchronous reset for the rest of its domain.
@@ -214,9 +221,9 @@ and one on ``cfg_clk``.
 Floorplan
 ---------
 
-The outline is about 3.5:1, long side east to west, between the readout above and
-the depth engine below. The figures are those of the floorplan stage
-(``flow/floorplan.tcl``) of the signed-off layout.
+The outline is the specification's 3.88 mm2 at about 3.3:1, long side east to west,
+between the readout above and the depth engine below. The figures are those of the
+floorplan stage (``flow/floorplan.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -224,102 +231,151 @@ the depth engine below. The figures are those of the floorplan stage
    * - Item
      - Size
    * - Die
-     - 3,789.0 by 1,112.5 um, 4.22 mm2 (3.41:1)
+     - 3,578.8 by 1,082.6 um, 3.874 mm2 (3.31:1)
    * - Core
-     - 3,768.8 by 1,090.7 um (401 rows)
+     - 3,558.6 by 1,060.8 um (390 rows)
    * - Macros
      - 13 of 479.78 by 397.5 um, 2.48 mm2, 6 um halo
    * - North row
-     - LONG0, LONG1, LONG2, CLIP, LONG3, LONG4, LONG5, flipped (MX), 60 um
+     - LONG0, LONG1, LONG2, CLIP, LONG3, LONG4, LONG5, flipped (MX), 25 um
        channels under hard blockages, 25 um routing gaps at both ends
    * - South row
      - SHORT0 to SHORT5, upright, in three pairs with a 16 um gap inside each
-       pair, and four lane zones of 210.5 um: one at each end and two between
+       pair, and four lane zones of 158 um: one at each end and two between
        the pairs
    * - Bands, north to south
-     - 38 um input strip, 397.5 um macro row, 182 um centre strip, 397.5 um
-       macro row, 75 um south strip holding a 55 um output corridor
+     - 35.9 um input strip, 397.5 um macro row, 161.4 um centre strip, 397.5 um
+       macro row, 68.5 um south strip holding a 55 um output corridor
 
-The specification's outline is 3.88 mm2 at a starting utilization of 55%. This die
-is 4.22 mm2, and the placed cells take 46.2% of the core less macros and hard
-blockages (42.6% with the synthesized cell area and scan flops). Three floorplans
-at the outline failed global routing by 16,715 tracks or more, so the floorplan is
-sized for the two cuts that bind instead (``runs/reva-outline.rst``). Both misses
-stand open in ``signoff/pending``.
+The width is set by the north row: seven macros, six channels and two end gaps. The
+height is what the 3.88 mm2 outline leaves at that width, and the centre strip takes
+what remains after the input strip, the two macro rows and the south strip.
+Utilization by the plan's measure (cell area over the core less macros and hard
+blockages, 1.020 mm2) is 53.1% with the synthesized cells and their scan twins, and
+57.4% once placed, against the specification's 55%. The macros' 6 um halos
+take another 0.089 mm2 of that area, where rows are cut for the pin escapes.
+Without them the measure reads 58.2% and 62.9%.
 
-Bands and channels
-~~~~~~~~~~~~~~~~~~
+Cut budget
+~~~~~~~~~~
 
 The macros block met1 to met4 over their whole area, so every wire runs in the core
-that they leave. Signals use met1 and met3 across the die (0.34 and 0.68 um pitch)
+that they leave. The met5 straps run east to west, one of each supply every 60 um,
+and a VGND strap (y = 1,045.9 um) and a VPWR strap (1,062.5 um) cross the input
+strip. Signals use met1 and met3 across the die (0.34 and 0.68 um pitch)
 and met2 and met4 along its height (0.46 and 0.92 um). The met1 rails take about
-two of every eight met1 tracks over the rows, and a met4 strap of 1.6 um every 54.3
-um takes three met4 tracks where it passes. Global routing keeps 5% of every layer
-back for pin access. Net counts come from the global router's cut reports (run
-A3) and from the port and register counts of the design.
+two of every eight met1 tracks over the rows, about a quarter of met1 is left
+between the cells' own pins, and a met4 strap of 1.6 um every 54.3 um takes three
+met4 tracks where it passes. Global routing keeps 5% of every layer back for pin
+access.
+
+The nets that must cross each band or channel are counted by function, from the RTL
+and the synthesized netlist, with each unit in the band where its data enters or
+leaves it: the input path (input registers, hold register, both write pipelines,
+clip compares and the north write drivers) in the input strip, the sequencer,
+settings, lanes, row context and read registers in the centre strip and lane
+zones, and the SHORT write drivers in the south strip. The netlist gives the pin
+nets of the macros: 8 write and 8 read address bits for the LONG macros and the
+same for CLIP, 8 and 8 for the SHORT macros, 192 write data bits a row, and one
+select and write enable a port.
+
+.. list-table:: Nets that cross the north row, by function
+   :header-rows: 1
+
+   * - Group
+     - Nets
+   * - SHORT write data, from the last write pipeline stage to the SHORT write
+       drivers
+     - 192
+   * - LONG write address, select and write enable, from the sequencer up
+     - 10
+   * - CLIP write address and enable, from the sequencer up
+     - 9
+   * - CLIP word read for the rewrite, up
+     - 4
+   * - Clip flags of the incoming beat, down to the bloom window
+     - 4
+   * - Beat valid, start of frame and row, and the reset block, down to the
+       sequencer
+     - 4
+   * - Clip level and the start of frame taken, between the settings and the
+       input path
+     - 13
+   * - Scan chains, resets and clock branches
+     - about 26
+   * - Total
+     - about 262
+
+Each 25 um channel offers 54 met2 and 27 met4 tracks, 74 after the strap and the
+reserve, so the six channels and the two end gaps offer 592 tracks. The side pins
+of the macros also escape into them: port 1 address and select on the east side
+of each macro, port 0 address, select and write enable on the west side, 19 in
+each channel and 133 in all. That leaves 459 tracks for the nets that cross the
+row, which the count by function fills to 57%.
+
+The other cuts, for the same arrangement:
 
 .. list-table::
    :header-rows: 1
 
    * - Band or channel
-     - Nets that cross it
-     - Nets
-     - Tracks offered
-     - Size
-   * - Input strip, north of the north row
-     - Pixel input pins to the input registers, and the write data of LONG0 to
-       LONG5 and CLIP from registers held beneath each macro's port 0
-     - 387 pins, 224 write bits with their addresses
-     - 56 met3 and about 85 met1 tracks along the strip (the pins land on met2)
-     - 38 um, so that the write drivers (32 registers a macro, three rows) and the
-       first input registers fit
-   * - North channels (6) and end gaps (2)
-     - The pixel data from the input strip to the lanes, clip flags and CLIP
-       addresses up, settings and scan between the strips, and lane logic that
-       the placer puts in the input strip
-     - 1,063 (global router's cut, run A3)
-     - 60 um: 130 met2 and 62 met4 tracks; 25 um gap: 54 and 24; about 1,300
-       across the row after reserve
-     - 6 x 60 um plus 2 x 25 um. At 40 um the row offered 966 tracks.
-   * - Centre strip
-     - Each lane's own wiring, the row context across the lanes, settings and
-       weight table to every lane, read data of both rows
-     - Lane logic of about 0.1 mm2 a lane with scan flops
-     - 267 met3 and about 400 met1 tracks along the strip
-     - 182 um. At 99 to 160 um global routing overflowed along the strip (runs
-       A1 to A6).
-   * - Lane zones (4)
-     - Each lane's logic beside its SHORT pair, the output registers at the
-       corridor, and the SHORT write data and the output bus down to the south
-       strip
-     - 68 output bits a lane, 32 write bits a SHORT macro
-     - 210.5 um: 457 met2 and 217 met4 tracks
-     - Equal shares of the 890 um that the south row leaves, less the pair gaps
-   * - South pair gaps (3)
-     - Escapes of the facing side pins (4 and 9 pins)
-     - 13
-     - 16 um: 34 met2 and 17 met4 tracks
-     - Under hard blockages, routing only
-   * - South strip above the corridor
-     - Write data of SHORT0 to SHORT5 from registers beneath each macro
-     - 192 write bits, 6 address sets, coming down the lane zones and pair gaps
-     - 20 met3 and about 30 met1 tracks
-     - 14 um, three rows for 32 registers a macro
-   * - Output corridor
-     - The repaired output from the lane zones to the pins, west in revision A
-       and east in revision B
-     - 240 at the worst cut in L6 (x = 1,500 um, revision A)
-     - 81 met3 and 162 met1 tracks, no rails, 231 after reserve
-     - 55 um, one open repeater row on each edge and 49.6 um under a hard
-       blockage
+     - Nets that cross it by function
+     - Tracks offered after rails, straps and reserve
+   * - Centre strip, at the middle of the die (east to west)
+     - Frame settings and weight stream to the lanes (82), bloom window (9),
+       row context (10), port 1 addresses (18), read data of the macros not
+       above their lane (up to 32), scan, resets and clocks (20): about 171
+     - 237 met3 and about 120 met1 tracks in 161 um, about 340
+   * - Lane zone (one of four, north to south)
+     - One lane's output bits to the corridor (68), the write data of the two
+       SHORT macros beside it (64), the SHORT write address (10): about 142
+     - 343 met2 and 171 met4 tracks in 158 um, about 480
+   * - South pair gap
+     - Side pins of the facing macros: port 1 address and select of the left
+       macro, port 0 address, select and write enable of the right: 19
+     - 34 met2 and 17 met4 tracks in 16 um, about 48
+   * - Output corridor, worst cut (revision A at x = 1,150 to 1,300 um,
+       revision B at x = 2,300 to 2,430 um)
+     - Lanes 2 and 3 (136) and most of lane 1 (68), with the three markers:
+       about 207
+     - 162 met1 and 81 met3 tracks in 55 um, no rails, 231
 
-The lanes are not fenced. Each lane's output registers are held in the lowest ten
-rows of its lane zone, next to the corridor, and placement spreads the lanes evenly
-over the centre strip and the zones. Held in regions of their own during global
-placement, the lanes crowded their wiring into their quarter of the die and
-global routing overflowed more than without (run A2). Synthesis shares the
-decoders that load the four lanes' weight tables, so placement puts the tables
-near the middle of the die.
+The lanes' own wiring is not in these counts. It sets the centre strip's height
+together with the lanes' cell area: the centre strip and the four zones (0.82 mm2)
+hold the four lanes, the row context, the settings and the read registers, about
+0.45 mm2 of cells.
+
+A second arrangement was counted from the data flow and not chosen. With CLIP moved
+to the middle of the south row, the north row holds six macros and its channels can
+widen, but the south row then holds seven, and at the same die width its four lane
+zones shrink to 38 um. A zone must still carry its lane's 68 output bits and 64 SHORT
+write bits down to the south strip, 132 nets against about 117 tracks, and the lanes
+lose 0.19 mm2 of the zones' cell area. Widening the zones to 60 um makes the die
+3,666 um wide and leaves a centre strip of 133 um. Facing the SHORT write ports
+north instead moves the 192 write bits out of the zones but brings the 192 read bits
+into them, so it changes no count.
+
+Measured on their placements (nets with pins on both sides of the north row), the
+earlier attempts crossed it with 1,016 nets in run A3, 348 of them from lane logic
+placed in the input strip and 153 from LONG read registers placed north of the row,
+and with 335 in the released layout L7. With the input strip held for the input
+path, run A11 crossed it with 356, 78% of the 459 tracks left after the side
+pins. The difference from the count by function is mostly the write addresses,
+which synthesis drives from registers placed at either end.
+
+Placement
+~~~~~~~~~
+
+A region over the input strip holds the input path and the logic that feeds only
+it during global placement, and keeps every other cell out, so no lane logic lands
+between the pins and the north row. The input port buffers sit at their pins inside
+that region. The lanes are not fenced. Each lane's output registers are held in the
+lowest ten rows of its lane zone, next to the corridor, and placement spreads the
+lanes over the centre strip and the zones. Held in regions of their own during
+global placement, the lanes crowded their wiring into their quarter of the die and
+global routing overflowed more than without (run A2). Each lane registers the
+weight-table stream and decodes its own copy, so the four tables are placed with
+their lanes rather than near a shared decoder in the middle of the die (run A1).
 
 Hard placement blockages cover the routing gaps beside LONG0 and LONG5, the north
 channels, the gaps inside the south pairs and the corridor. Soft blockages 60 um
@@ -332,17 +388,20 @@ rows.
 Pins: the pixel input along the whole north edge, lane-major with lane 0 at the
 west end; the repaired output on the south edge; AXI4-Lite beside the west end
 zone, clocks and resets at the centre strip and scan beside the north row, all on
-the west edge. The write drivers of each macro are held in the three rows beside
-the face of its port 0, so each write bus stays local.
+the west edge. The write drivers of each SHORT macro are held in the three rows
+beneath its port 0, and those of the north row in the input strip, so each write bus
+stays local.
 
 Signals route on met1 to met4. The grid has met4 straps (1.6 um every 54.28 um)
 over the cells and met5 straps (8 um every 60 um) across the whole die, fed at both
 die edges of every met5 strap. The SRAM rings on met4 join the met5 straps that
 cross them.
 
-The earlier floorplan (die 4,220 by 1,219 um, 5.14 mm2, 130 um north channels, a
-258 um centre strip and the south row centred) was signed off at 26.6% placed
-utilization (runs S8 and S9).
+Release 1.0 used a die of 3,789.0 by 1,112.5 um (4.22 mm2) with 60 um north
+channels and a 182 um centre strip, at 46.2% placed utilization (runs S10 and S11).
+Its three attempts at the outline (A1 to A3) kept lane logic in the input strip and
+the shared weight-table decoder, and overflowed global routing by 16,715 tracks or
+more (``runs/reva-outline.rst``).
 
 Revision B
 ----------
@@ -351,8 +410,11 @@ Revision B moves ``rep_out_*`` to the east third of the south edge in the same
 order and raises the pixel input delay to 4.5 ns and the output delay to 4.1 ns.
 It is a scripted ECO on revision A's routed database (``eco/``): clock cells and
 nets, flops and macros stay as they are, and at most 3% of cells are added, resized
-or moved. The input registers take the pins with no logic in front of them, so the
-0.9 ns of extra input delay comes out of the slack that revision A leaves there.
+or moved. Each input register takes its pin through one port buffer and no logic, so
+the 0.9 ns of extra input delay comes out of the slack that revision A leaves there.
+The output registers stay in their lane zones, and the corridor takes the bus to
+the east third, so lane 0's outputs run about 2.2 mm, as lane 3's do in revision A.
+The interface slack of both revisions is in :doc:`integration`.
 
 Verification
 ------------
