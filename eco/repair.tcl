@@ -40,12 +40,16 @@ foreach inst [$block getInsts] {
 }
 puts "repair: [dict size $free_nets] nets free, [llength $held_nets] nets and [llength $held_insts] instances held"
 
-# Repair on global routes
+# Repair
 # Every cell that was there before is locked as well, because the repair moves untouchable cells to make room for its
 # buffers otherwise. Cell moves, pin swaps, clones and the last-gasp steps are left out: they act on cells outside the
 # moved nets, and the last of them can change the clock tree.
+# The repair times the design on placement estimates. On the global routes of the routed database, held paths show
+# hold misses of up to 0.066 ns that extraction does not, and setup repair is taken back whenever it costs hold slack
+# there: in run E5 that left rep_out_data[19] 0.021 ns short after routing, and on placement estimates the outputs
+# closed with 0.301 ns to spare.
 set_routing_layers -signal met1-met4 -clock met3-met4
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_stage repair_before none
 lock_instances {}
 global_route -start_incremental
