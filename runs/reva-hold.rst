@@ -291,3 +291,49 @@ Not checked
 The classes of the 5 cells added after routing in D2 were not counted. The clock
 pin slew at tt was not measured again (the tree is the same as D1's). D2 was not
 signed off as a whole.
+
+Layout A14 at the outline
+-------------------------
+
+Layout A14 (``runs/reva-area.rst``) carries both changes: the missed-only option
+for the repair after routing and the stitch by clock-gate domain. Hold cells by
+class from ``make hold-classes``, clock tree stage plus global route stage, with
+the cells added after routing counted from the detailed route stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - L7 (release 1.0)
+     - A14
+   * - Shift (scan input)
+     - 28 + 6
+     - 32 + 5
+   * - Port data
+     - 744 + 0
+     - 650 + 0
+   * - Register data
+     - 444 + 65
+     - 344 + 76
+   * - SRAM inputs
+     - 3 + 1
+     - 17 + 0
+   * - Clock-gate enables
+     - 0 + 0
+     - 0 + 0
+   * - Other
+     - 1 + 0
+     - 3 + 0
+   * - Added after routing
+     - 1,152
+     - 13
+   * - All hold cells in the final layout
+     - 2,444
+     - 1,140
+
+After routing, 12 endpoints were under the 0.05 ns margin and the repair added 13
+cells. At the clock tree stage the input registers sat +0.023 ns (ss) and +0.019 ns
+(ff) from the mean arrival on average, as on the released floorplan, so the port
+data class has the cause given above, the derates on a port path, and stays. The
+worst endpoint of the other class is the set pin of the ``cfg_clk`` reset
+synchronizer.
