@@ -341,6 +341,76 @@ without fill, taps and decap cells.
      - 0
      - 626,825
      - ``reva-signoff.rst``
+   * - A10
+     - ``c1e73a0`` without its ``place.tcl`` change
+     - Global route, failed
+     - 
+     - 
+     - 
+     - 27,480
+     - 
+     - 
+     - ``reva-area.rst``
+   * - A11
+     - ``c1e73a0``
+     - Final
+     - +0.259
+     - 0
+     - +0.065
+     - 1 (0 after repair)
+     - 0
+     - 618,597
+     - ``reva-area.rst``
+   * - A12
+     - ``035a6d8``
+     - Final
+     - +0.105
+     - 0
+     - +0.118
+     - 3 (0 after repair)
+     - 0
+     - 
+     - ``reva-area.rst``
+   * - A13
+     - ``60faa72``
+     - Final
+     - +0.461
+     - 0
+     - +0.052
+     - 1 (3 after repair)
+     - 0
+     - 
+     - ``reva-area.rst``
+   * - A14
+     - ``422cae3``
+     - Final
+     - +0.101
+     - 0
+     - +0.054
+     - 3 (0 after repair)
+     - 0
+     - 617,124
+     - ``reva-area.rst``
+   * - S12
+     - ``422cae3`` (A14)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 617,124
+     - ``reva-signoff.rst``
+   * - E5
+     - ``a9a1f25``, revision B of A14
+     - Revision B, final
+     - +0.083
+     - 0
+     - +0.044
+     - 
+     - 0
+     - 
+     - ``revb-eco.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.
