@@ -411,6 +411,26 @@ without fill, taps and decap cells.
      - 0
      - 
      - ``revb-eco.rst``
+   * - A15a
+     - ``64bb937``, lower target density
+     - Global route
+     - 
+     - 
+     - 
+     - 16 (26 after repair)
+     - 
+     - 
+     - ``reva-area.rst``
+   * - A15b
+     - ``64bb937``, blockages at the end zones
+     - Global route
+     - 
+     - 
+     - 
+     - 60 (16 after repair)
+     - 
+     - 
+     - ``reva-area.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

@@ -154,10 +154,30 @@ all) after its first full route, at the top outer corners of SHORT0 and SHORT5,
 and none after repair. Both corners are where an end macro's read data turns down
 into its end lane zone. This stays open in ``signoff/pending``.
 
+A15a and A15b: the corner overflow
+----------------------------------
+
+Two changes aimed at the three tracks left at the end zones' inner corners, each
+judged at global route on commit ``64bb937`` and not adopted. The congestion map of
+A14 showed the lane zones and the lower half of the centre strip filled to the
+placement's target density, the upper half of the strip at about a third, and the
+nets through the two hot gcells joining cells packed against the end macros' sides
+to cells above those macros.
+
+* A15a lowered the first placement's target density from five to two points above
+  the cells' share of the rows, to spread the lanes over the whole strip. Global
+  route left 16 tracks over after its first full route and 26 after repair, and
+  the setup slack after the clock tree fell from +1.079 to +0.893 ns.
+* A15b added soft blockages 60 um wide and 120 um tall on the end zones' inner
+  edges below the corner squares, to keep cells off the corner column. Global
+  route left 60 and 16 tracks, and hold at global route went to -0.002 ns.
+
+Both spread the overflow rather than removing it, so A14 stands.
+
 Not run or not checked
 ----------------------
 
 A10's placed utilization was not measured, because its DEF was overwritten by
 A11's run. A12 and A13's databases were overwritten by the next run, so their
 figures are those printed by the flow and the checks at the time. No attempt was
-made at the remaining three tracks of first-route overflow.
+made beyond A15a and A15b at the remaining three tracks of first-route overflow.
