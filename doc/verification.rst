@@ -124,7 +124,9 @@ Each of the project's own checks was run once on a bad input and failed.
      - ``scripts/check_floorplan.py``
      - One north-row macro unflipped; revision A's pins judged as revision B's;
        the placed DEF of the earlier floorplan (L6), whose south channels of 90 um
-       are narrower than the lane zones of 150 um or more that the check now wants
+       are narrower than the lane zones of 150 um or more that the check now wants;
+       layout A14's placed DEF with LONG1 moved 10 um west, which leaves a north
+       channel of 15.3 um under the floor of 20 um
    * - Clock skew, insertion delay, mean arrivals
      - ``make clock-report``
      - The routed layout with the ``cfg_clk`` root delay bypassed: the mean
@@ -148,6 +150,11 @@ Each of the project's own checks was run once on a bad input and failed.
        A plain session's slack file without its ``rep_out_*`` row: both checks of
        that group reported missing. The committed SDC in the plain session, where
        ``/opt/signoff`` is hidden, stopped at its ``source`` line
+   * - Gate area behind the SRAM's input pins
+     - ``scripts/sram_gate_area.py`` (in ``make layout``)
+     - A missing netlist, a wrong macro name, the data flops taken off ``din0``,
+       an unknown cell, a transistor width written with a unit, and a LEF input
+       pin that the netlist lacks
    * - Hold cells by endpoint class
      - ``make hold-classes``
      - A stage database without hold repair, and a missing database

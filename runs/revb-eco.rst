@@ -131,3 +131,38 @@ The incremental global route of the pin stage ends with 13 gcell edges one track
 over the adjusted capacity, all with free tracks, and the router finishes with no
 violation. The output setup slack at ss in revision B is 1.385 ns in the hand-off
 (0.959 ns in E3, on the 4,220 um die, timed by the router).
+
+E5: on revision A's layout A14 at the outline
+---------------------------------------------
+
+The first run of the ECO on layout A14 (``make eco`` at commit ``422cae3``) left
+the outputs 0.021 ns short of the revision B budget at ss after routing::
+
+    timing: func  slow setup  -0.021 hold   0.187 | pix_in setup   1.329 hold   0.548 | rep_out setup  -0.021 hold   0.502
+
+The worst path ran from lane 0's register ``rep_out_data[19]`` at the west end
+through four repeaters of 0.47 to 0.93 ns to its pin in the east third. The repair
+stage's setup repair had reached +0.173 ns on global-route estimates and was then
+taken back, as the router reported, because it cost hold slack. On the global
+routes of the routed database, paths that the stage holds fixed show hold misses of
+up to 0.066 ns (``u_regs.u_pixel.fs_weight[18]``) that extraction does not show,
+and the repair can mend none of them. Three variants of the slew repair (a 50%
+slew margin, buffering planned anew, and both) added more cells and were taken
+back the same way. Timed on placement estimates instead, the
+repair keeps its setup moves (commit ``a9a1f25``), and the stage logs read::
+
+    pins: 428 repeaters and 0 diodes removed from the output nets
+    pins: revision A span 12.190 to 1190.710 um, offset 2375.900 um, revision B span 2388.090 to 3566.610 um
+    repair: 353 cells added, 0 resized, 0 moved
+    route: 1127 clock nets held
+    check_eco: added 353, removed 428, resized 0, moved 275, nets rerouted 664
+    check_eco: added, resized and moved 628 = 1.11% of the start
+    check_eco: registers, macros and the clock network are unchanged
+    timing: func  slow setup   0.083 hold   0.176 | pix_in setup   1.333 hold   0.544 | rep_out setup   0.301 hold   0.506
+    timing: func  fast setup   3.014 hold   0.044 | pix_in setup   3.339 hold   0.150 | rep_out setup   3.014 hold   0.137
+
+Run S13 signed off this revision B (``reva-signoff.rst``). The outputs keep less
+slack than in E4 (+0.301 against +1.010 ns at ss in the ECO's own timing), since
+lane 0's outputs run about 2.2 mm with 0.9 ns less budget, as the design review
+expected (R4-3). Why E4 closed the same kind of path with repair of slew alone was
+not found.
