@@ -63,7 +63,7 @@ slow delays.
 Placement in the SoC
 --------------------
 
-The block is 3,789.0 by 1,112.5 um (4.22 mm2) in both revisions. The sensor readout
+The block is 3,578.8 by 1,082.6 um (3.874 mm2) in both revisions. The sensor readout
 front end lies to the north and drives ``pix_in_*`` into pins along the whole north
 edge, lane-major with lane 0 at the west end and ``pix_in_valid``, ``pix_in_sof``
 and ``pix_in_sor`` between lanes 1 and 2. The depth engine lies to the south and
@@ -76,11 +76,11 @@ takes ``rep_out_*`` from the south edge in the same order.
      - Revision A
      - Revision B
    * - ``pix_in_*`` (387 pins, met2)
-     - North edge, 0 to 3,789 um
+     - North edge, 0 to 3,578.8 um
      - Same
    * - ``rep_out_*`` (275 pins, met2)
-     - South edge, west third, 12.2 to 1,260.6 um
-     - South edge, east third, 2,528.4 to 3,776.8 um
+     - South edge, west third, 12.2 to 1,190.7 um
+     - South edge, east third, 2,388.1 to 3,566.6 um
    * - AXI4-Lite, clocks, resets, scan (128 pins, met3)
      - West edge
      - Same
@@ -99,7 +99,7 @@ edges aligned at the block's pins. The block times the two clocks together and h
 no synchronizer between them. Inside, the ``cfg_clk`` tree carries buffers at its
 root so that the mean arrivals of the two trees match at the registers. The
 insertion delays from the pins to the registers are below (``make clock-report``
-on layout L7).
+on layout A14).
 
 .. list-table::
    :header-rows: 1
@@ -107,12 +107,12 @@ on layout L7).
    * - Clock
      - ss, 1.60 V, 100 C
      - ff, 1.95 V, -40 C
-   * - ``pix_clk``, 11,382 pins
-     - 5.288 to 5.575 ns, mean 5.450 ns
-     - 2.094 to 2.229 ns, mean 2.169 ns
+   * - ``pix_clk``, 11,438 pins
+     - 4.962 to 5.273 ns, mean 5.133 ns
+     - 1.936 to 2.069 ns, mean 2.025 ns
    * - ``cfg_clk``, 409 pins
-     - 5.516 to 5.591 ns, mean 5.559 ns
-     - 2.074 to 2.110 ns, mean 2.093 ns
+     - 5.155 to 5.220 ns, mean 5.177 ns
+     - 1.963 to 1.995 ns, mean 1.974 ns
 
 The port budgets count from the clock arrival at a reference register whose
 arrival lies nearest its tree's mean. The resolved SDC adds that register's late
@@ -177,7 +177,7 @@ Test
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation. In shift mode
 both are 1, both clock ports carry the 25 MHz shift clock with the same edges, and
 the resets must be held high. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains on
-``pix_clk`` (1,625 to 1,627 flops each), ``scan_in[7]`` and ``scan_out[7]`` the
+``pix_clk`` (1,633 to 1,635 flops each), ``scan_in[7]`` and ``scan_out[7]`` the
 chain of 409 flops on ``cfg_clk``. Each chain walks one clock-gate domain whole
 before the next. The order is in ``scan_chains.txt`` of the layout. The shift-mode
 constraints are ``sbr_shift_<corner>.sdc``.
@@ -187,11 +187,11 @@ Power
 
 The grid is met4 straps over the cells and met5 straps across the die, fed at both
 ends. With each supply held ideal at its met5 pins and each SRAM drawing 5 mW, the
-static drop is 0.61% on VPWR and 0.59% on VGND (run S10), against the 3% per rail that the requirements
-give. The drops of the levels add, so the top level may use the rest of the 3%,
-2.39% and 2.41%, between its supplies and the block's pins. The power figure is
-222 mW at typical with the bench's sustained workload (run S10), of which the
-13 SRAMs take 120 mW by their typical view.
+static drop is 0.60% on VPWR and 0.55% on VGND (run S14), against the 3% per rail
+that the requirements give. The drops of the levels add, so the top level may use
+the rest of the 3%, 2.40% and 2.45%, between its supplies and the block's pins.
+The power figure is 218.5 mW at typical with the bench's sustained workload (run
+S14), of which the 13 SRAMs take 120 mW by their typical view.
 
 Estimates
 ---------

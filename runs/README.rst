@@ -431,6 +431,36 @@ without fill, taps and decap cells.
      - 
      - 
      - ``reva-area.rst``
+   * - S13
+     - ``a9a1f25``, revision B (E5)
+     - Whole sign-off, PASS
+     - +0.240
+     - 0
+     - +0.044
+     - 
+     - 0
+     - 616,658
+     - ``reva-signoff.rst``
+   * - S14
+     - ``037cb67`` (A14, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.050
+     - 3 (0 after repair)
+     - 0
+     - 617,124
+     - ``reva-signoff.rst``
+   * - S15
+     - ``037cb67``, revision B (E5, clean checkout)
+     - Whole sign-off, PASS
+     - +0.240
+     - 0
+     - +0.044
+     - 12 (incremental, free tracks)
+     - 0
+     - 616,658
+     - ``reva-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

@@ -124,3 +124,41 @@ ns, setup and hold at ss and ff:
    * - ``cfg_rst_n``
      - 10.033 / 2.667, 12.699 / 0.956
      - same
+
+H3: the views of layouts A14 and E5
+-----------------------------------
+
+``make handoff`` at the end of ``make signoff`` in a clean checkout of commit
+``037cb67`` wrote both revisions' views at the outline of 3.874 mm2. The hand-off
+checks passed 12 of 12 on each revision, and the plain session gave every group's
+slack within 0.5 ps of the hand-off's, at both corners and in both revisions
+(``resolved sdc: passed, every group within 1 ps``). Interface slack in ns, setup
+and hold at ss and ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Revision A
+     - Revision B
+   * - ``pix_in_*``
+     - 2.194 / 0.580, 4.234 / 0.155
+     - 1.264 / 0.608, 3.321 / 0.166
+   * - ``pix_rst_n``
+     - 2.878 / 0.374, 4.266 / 0.118
+     - 2.848 / 0.396, 4.254 / 0.126
+   * - ``rep_out_*``
+     - 1.700 / 0.927, 3.982 / 0.295
+     - 0.770 / 0.795, 3.188 / 0.259
+   * - ``s_axi_*`` inputs
+     - 5.271 / 0.607, 7.601 / 0.134
+     - 5.272 / 0.606, 7.601 / 0.134
+   * - ``s_axi_*`` outputs
+     - 6.507 / 0.936, 8.032 / 0.290
+     - 6.506 / 0.937, 8.032 / 0.290
+   * - ``cfg_rst_n``
+     - 12.444 / 0.552, 13.602 / 0.157
+     - 12.445 / 0.552, 13.603 / 0.157
+
+Revision B's outputs keep 0.770 ns at ss against 1.385 ns on layout L7, as the
+design review expected for lane 0's 2.2 mm run with 0.9 ns less budget (R4-3).

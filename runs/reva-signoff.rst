@@ -281,3 +281,76 @@ hold is at ff from ``scan_in[3]`` into a scan input of lane 0 (+0.077 ns).
 TNS is 0 in every mode and corner. The clock pins' slew at typical is 118 ps. The
 thinnest margin is hold at ff on the scan inputs, and in the flow the hold of the
 pixel inputs, which the repair after routing pads (``reva-hold.rst``).
+
+S12 and S13: the outline of 3.874 mm2
+-------------------------------------
+
+Layout A14 (commit ``422cae3``, ``reva-area.rst``) was signed off as it stood in
+the working build (S12, 31 minutes), and then its revision B from the ECO of commit
+``a9a1f25`` (E5, S13). Both passed every check::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sbr-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The die of 3,578.8 by 1,082.6 um (3.8743 mm2) meets the goal of 3.88 mm2. Setup
+slack at ss is +0.276 ns (A) and +0.240 ns (B), hold slack at ff +0.050 and
++0.044 ns, the static drop 0.598% on VPWR and 0.552% on VGND, and the power
+218.5 mW. The port skew of ``pix_clk`` is 0.178 ns at ss, and the clock pins' slew
+at tt 112 ps. The release run from a clean checkout follows below.
+
+S14 and S15: release 1.1
+------------------------
+
+One ``make signoff`` in a clean checkout of commit ``037cb67`` rebuilt synthesis
+and layout A14, signed off revision A (S14), ran the project's checks, the ECO
+(E5), signed off revision B (S15) and wrote the hand-off views (H3), in 78.0
+minutes. Its layout gave the same figures as the working build of S12 and S13,
+and both runs pass every check (``runs/excerpts``)::
+
+    SIGNOFF PASS sbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sbr-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's checks on that run: floorplan check 27 passed on both revisions,
+flow gate 6 passed with its overflow item open (3 tracks after the first full
+route, none after repair), clock report 4 passed, scan shift through all eight
+chains on both, the four-state reset check, equivalence of both routed netlists
+with the RTL, the ECO check, and the hand-off checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S14 (A)
+     - S15 (B)
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +0.276 / +2.774 / +3.175
+     - +0.240 / +2.508 / +3.175
+   * - Setup slack, shift, ss / tt / ff (ns)
+     - +17.155 / +18.229 / +18.630
+     - +17.154 / +18.229 / +18.630
+   * - Hold slack, func and shift, ss / tt / ff (ns)
+     - +0.220 / +0.130 / +0.050
+     - +0.187 / +0.111 / +0.044
+   * - Clock skew within ``pix_clk`` (ns), port skew at ss (ns), pin slew at tt (ps)
+     - 0.296, 0.178, 112
+     - 0.364, 0.192, 112
+   * - ``cfg_clk`` minus ``pix_clk`` mean arrival, ss / ff (ns, ``make clock-report``)
+     - +0.044 / -0.051
+     - +0.015 / -0.063
+   * - IR drop VPWR / VGND (% of 1.8 V), power (mW)
+     - 0.598 / 0.552, 218.5
+     - 0.599 / 0.553, 218.5
+   * - Placed cells, cell area (um2)
+     - 56,500, 617,124
+     - 56,425, 616,658
+   * - Router violations, KLayout DRC, LVS, antenna nets
+     - 0, 0, clean, 0
+     - 0, 0, clean, 0
+   * - ECO figures
+     -
+     - 353 added, 428 removed, 0 resized, 275 moved, 1.11%
+
+TNS is 0 in every mode and corner. Revision B's clock figures come from the same
+frozen tree: its spread at ss reads 0.405 ns in the clock report against 0.311 ns
+in revision A, with the same buffers and clock wires, and was not traced further.
