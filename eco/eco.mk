@@ -21,33 +21,29 @@ $(ECO_BUILD)/start/sbr.odb: $(ECO_BUILD)/start/inputs.sha256
 	cp $(LAYOUT_VIEWS) $(ECO_BUILD)/views/
 	cp $(SBR_BUILD)/final/sbr.odb $@
 
-# One ECO stage: script, log and run time
-define eco_stage
-	@rm -f $(ECO_BUILD)/$(1)/sbr.odb
-	@echo "revision B stage $(1)"
-	@cd $(SBR_ROOT) && scripts/run_session.sh $(1) $(ECO_BUILD)/$(1)/log.txt $(ECO_BUILD)/$(1)/runtime.txt \
-	  $(ECO_BUILD)/$(1)/sbr.odb env SBR_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/$(1).tcl
-endef
+# ECO stages
+# Each stage runs eco/<stage>.tcl on the revision B build and keeps its database, log and run time in a folder of the
+# same name.
+ECO_STAGES := pins repair route final
 
+$(ECO_STAGES:%=$(ECO_BUILD)/%/sbr.odb): $(ECO_BUILD)/%/sbr.odb: $(ECO_BUILD)/%/inputs.sha256
+	@rm -f $@
+	@echo "revision B stage $*"
+	@cd $(SBR_ROOT) && scripts/run_session.sh $* $(ECO_BUILD)/$*/log.txt $(ECO_BUILD)/$*/runtime.txt $@ \
+	  env SBR_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/$*.tcl
+
+# Inputs of each stage
 $(ECO_BUILD)/pins/inputs.sha256: $(ECO_COMMON) $(SBR_ROOT)/eco/pins.tcl $(ECO_BUILD)/start/sbr.odb FORCE
 	$(stamp_inputs)
-$(ECO_BUILD)/pins/sbr.odb: $(ECO_BUILD)/pins/inputs.sha256
-	$(call eco_stage,pins)
 
 $(ECO_BUILD)/repair/inputs.sha256: $(ECO_COMMON) $(SBR_ROOT)/eco/repair.tcl $(ECO_BUILD)/pins/sbr.odb FORCE
 	$(stamp_inputs)
-$(ECO_BUILD)/repair/sbr.odb: $(ECO_BUILD)/repair/inputs.sha256
-	$(call eco_stage,repair)
 
 $(ECO_BUILD)/route/inputs.sha256: $(ECO_COMMON) $(SBR_ROOT)/eco/route.tcl $(ECO_BUILD)/repair/sbr.odb FORCE
 	$(stamp_inputs)
-$(ECO_BUILD)/route/sbr.odb: $(ECO_BUILD)/route/inputs.sha256
-	$(call eco_stage,route)
 
 $(ECO_BUILD)/final/inputs.sha256: $(ECO_COMMON) $(SBR_ROOT)/eco/final.tcl $(ECO_BUILD)/route/sbr.odb FORCE
 	$(stamp_inputs)
-$(ECO_BUILD)/final/sbr.odb: $(ECO_BUILD)/final/inputs.sha256
-	$(call eco_stage,final)
 
 # Timing of each mode at the slow and fast corners, on the final parasitics
 $(ECO_BUILD)/final/timing_%.rpt: $(ECO_COMMON) $(SBR_ROOT)/eco/timing.tcl $(SBR_ROOT)/constraints/sbr_shift.sdc \
@@ -57,7 +53,8 @@ $(ECO_BUILD)/final/timing_%.rpt: $(ECO_COMMON) $(SBR_ROOT)/eco/timing.tcl $(SBR_
 	@grep '^timing:' $@
 
 # GDS, merged the same way as revision A's
-$(ECO_BUILD)/final/gds.sha256: $(SBR_ROOT)/flow/gds.py $(ECO_BUILD)/final/sbr.odb FORCE
+$(ECO_BUILD)/final/sbr.def: $(ECO_BUILD)/final/sbr.odb ;
+$(ECO_BUILD)/final/gds.sha256: $(SBR_ROOT)/flow/gds.py $(ECO_BUILD)/final/sbr.def $(ECO_BUILD)/views/$(SRAM).lef FORCE
 	$(stamp_inputs)
 $(ECO_BUILD)/final/sbr.gds: $(ECO_BUILD)/final/gds.sha256
 	$(PYTHON_EXE) $(SBR_ROOT)/flow/gds.py $(ECO_BUILD)/final/sbr.def $@ $(ECO_BUILD)/views/$(SRAM).lef

@@ -52,7 +52,10 @@ stamp_inputs = @$(SBR_ROOT)/scripts/stamp.sh $@ $(filter-out FORCE,$^)
 LAYOUT_STAGES := floorplan power place cts global_route detail_route final
 
 $(LAYOUT_STAGES:%=$(SBR_BUILD)/%/sbr.odb): $(SBR_BUILD)/%/sbr.odb: $(SBR_BUILD)/%/inputs.sha256
-	@cd $(SBR_ROOT) && scripts/run_stage.sh $* $(SBR_BUILD) $(PNR_RUN) flow/$*.tcl
+	@rm -f $@
+	@echo "layout stage $*"
+	@cd $(SBR_ROOT) && scripts/run_session.sh $* $(SBR_BUILD)/$*/log.txt $(SBR_BUILD)/$*/runtime.txt $@ \
+	  $(PNR_RUN) flow/$*.tcl
 
 # Inputs of each stage
 $(SBR_BUILD)/floorplan/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/floorplan.tcl $(SBR_NETLIST) \
@@ -80,7 +83,9 @@ $(SBR_BUILD)/final/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/final.tcl $(
 	$(stamp_inputs)
 
 # GDS, merged by KLayout from the final DEF and the cells' and SRAM's own layouts
-$(SBR_BUILD)/final/gds.sha256: $(SBR_ROOT)/flow/gds.py $(SBR_BUILD)/final/sbr.odb FORCE
+# The final stage writes the DEF with its database, and the GDS is merged again whenever the DEF's content changes.
+$(SBR_BUILD)/final/sbr.def: $(SBR_BUILD)/final/sbr.odb ;
+$(SBR_BUILD)/final/gds.sha256: $(SBR_ROOT)/flow/gds.py $(SBR_BUILD)/final/sbr.def $(SBR_BUILD)/views/$(SRAM).lef FORCE
 	$(stamp_inputs)
 $(SBR_BUILD)/final/sbr.gds: $(SBR_BUILD)/final/gds.sha256
 	$(PYTHON_EXE) $(SBR_ROOT)/flow/gds.py $(SBR_BUILD)/final/sbr.def $@ $(SBR_BUILD)/views/$(SRAM).lef

@@ -51,13 +51,16 @@ handoff_run = cd $(SBR_ROOT) && scripts/run_session.sh $(1) $(HANDOFF_DIR)/work/
   $(HANDOFF_DIR)/work/$*/runtime_$(1).txt
 
 # Stamp of the inputs
-# The GDS is merged from the DEF after the final stage, so one older than its DEF belongs to an earlier layout.
+# The GDS is merged from the DEF after the final stage. Its stamp must hold the present content of the DEF, or the GDS
+# belongs to an earlier layout.
 $(HANDOFF_DIR)/work/%/inputs.sha256: FORCE
 	@for file in $(handoff_inputs); do \
 	  test -s $$file || { echo "handoff: $$file is missing, so revision $($*_letter) cannot be handed off"; exit 1; }; \
 	done
-	@test $(handoff_layout)/final/sbr.gds -nt $(handoff_layout)/final/sbr.def || \
-	  { echo "handoff: $(handoff_layout)/final/sbr.gds is older than its DEF, so make the GDS again first"; exit 1; }
+	@$(SBR_ROOT)/scripts/stamp.sh --check $(handoff_layout)/final/gds.sha256 $(SBR_ROOT)/flow/gds.py \
+	  $(handoff_layout)/final/sbr.def $(handoff_layout)/views/$(SRAM).lef || \
+	  { echo "handoff: $(handoff_layout)/final/sbr.gds was not merged from the present DEF, so make the GDS again first"; \
+	  exit 1; }
 	@$(SBR_ROOT)/scripts/stamp.sh $@ $(handoff_inputs)
 
 # Once the stamp's recipe has run, make takes it as changed for every rule after the first that reads it, even when its

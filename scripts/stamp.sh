@@ -1,8 +1,18 @@
 #!/bin/sh
 # Rewrite a stamp only when the content of its inputs changed, so make redoes a stage on content, not dates
+# With --check, rewrite nothing and fail unless the stamp holds the present content of its inputs.
+check=0
+if [ "$1" = "--check" ]; then
+  check=1
+  shift
+fi
 out=$1
 shift
-new=$(cat "$@" | sha256sum | cut -d' ' -f1)
+new=$(cat "$@" | sha256sum | cut -d' ' -f1) || exit 1
+if [ $check -eq 1 ]; then
+  [ -f "$out" ] && [ "$(cat "$out")" = "$new" ]
+  exit $?
+fi
 if [ -f "$out" ] && [ "$(cat "$out")" = "$new" ]; then
   exit 0
 fi
