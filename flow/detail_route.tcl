@@ -58,7 +58,7 @@ if {![llength $chain]} {
   error "no cfg_clk root delay cells found"
 }
 
-# Cells are taken out shortest first, and the count that leaves the smaller worst gap wins.
+# Cells are taken out shortest first, and a longer cut is kept only where it narrows the worst gap by 20 ps or more.
 set chain [lsort -real -index {2 0} $chain]
 set best [list [worst_gap $gaps] 0]
 set predicted $gaps
