@@ -461,6 +461,16 @@ without fill, taps and decap cells.
      - 0
      - 616,658
      - ``reva-signoff.rst``
+   * - A16
+     - ``fb44f5d``, end pairs on the routing grid
+     - Global route
+     - 
+     - 
+     - 
+     - 7 (19 after repair)
+     - 
+     - 
+     - ``reva-area.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

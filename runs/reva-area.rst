@@ -1,4 +1,4 @@
-Revision A at the specification's outline (A10 to A14)
+Revision A at the specification's outline (A10 to A16)
 ======================================================
 
 Release 1.0 (layout L7) had a die of 4.215 mm2 at 46.2% placed utilization,
@@ -154,15 +154,15 @@ all) after its first full route, at the top outer corners of SHORT0 and SHORT5,
 and none after repair. Both corners are where an end macro's read data turns down
 into its end lane zone. This stays open in ``signoff/pending``.
 
-A15a and A15b: the corner overflow
-----------------------------------
+A15a, A15b and A16: the corner overflow
+---------------------------------------
 
-Two changes aimed at the three tracks left at the end zones' inner corners, each
-judged at global route on commit ``64bb937`` and not adopted. The congestion map of
-A14 showed the lane zones and the lower half of the centre strip filled to the
-placement's target density, the upper half of the strip at about a third, and the
-nets through the two hot gcells joining cells packed against the end macros' sides
-to cells above those macros.
+Three changes aimed at the three tracks left at the end zones' inner corners, each
+judged at global route and not adopted. A15a and A15b ran on commit ``64bb937``.
+The congestion map of A14 showed the lane zones and the lower half of the centre
+strip filled to the placement's target density, the upper half of the strip at
+about a third, and the nets through the two hot gcells joining cells packed
+against the end macros' sides to cells above those macros.
 
 * A15a lowered the first placement's target density from five to two points above
   the cells' share of the rows, to spread the lanes over the whole strip. Global
@@ -172,7 +172,13 @@ to cells above those macros.
   edges below the corner squares, to keep cells off the corner column. Global
   route left 60 and 16 tracks, and hold at global route went to -0.002 ns.
 
-Both spread the overflow rather than removing it, so A14 stands.
+Both spread the overflow rather than removing it. A16 (commit ``fb44f5d`` with the
+end pairs moved) tested the other reading of the congestion report: the hot gcell
+beside SHORT0 sits next to a gcell that SHORT0's edge cuts to a third of its
+tracks, and SHORT5's edge cuts the hot gcell itself. The end pairs were moved away
+from the end zones until SHORT0's west edge and SHORT5's east edge lay on lines of
+the 6.9 um grid (4.6 um east and 2.3 um west). Global route left 7 tracks after
+its first full route and 19 after repair, against 3 and 0, so A14 stands.
 
 Not run or not checked
 ----------------------
@@ -180,4 +186,5 @@ Not run or not checked
 A10's placed utilization was not measured, because its DEF was overwritten by
 A11's run. A12 and A13's databases were overwritten by the next run, so their
 figures are those printed by the flow and the checks at the time. No attempt was
-made beyond A15a and A15b at the remaining three tracks of first-route overflow.
+made beyond A15a, A15b and A16 at the remaining three tracks of first-route
+overflow.
