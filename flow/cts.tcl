@@ -79,7 +79,7 @@ foreach corner $corners {
 
 # cfg_clk root delay
 # The pix_clk tree spans the die and the cfg_clk tree only the configuration registers, so cfg_clk arrives early at
-# ss (2.8 ns in layout L6, 0.76 ns in L7). Delay cells between its port and its tree bring its mean arrival to that of
+# ss (3.5 ns in layout A14, 0.76 ns in L7). Delay cells between its port and its tree bring its mean arrival to that of
 # pix_clk at both corners; otherwise every configuration path into the lanes would need hold repair. The port budgets
 # count from the same mean arrivals.
 set cfg_port [$block findBTerm cfg_clk]
@@ -93,9 +93,8 @@ proc insert_delay_cell {cell} {
 }
 
 # Mean arrivals before the root delay
-# The delay cells change cfg_clk only, so the pix_clk means are taken once.
-estimate_parasitics -placement
-set pixel_means [lmap corner $corners { mean_clock_arrival pix_clk $corner }]
+# The delay cells change cfg_clk only, so the pix_clk means are those of the arrivals measured above.
+set pixel_means [lmap corner $corners { ::clock_arrival::mean [dict get $arrivals $corner] }]
 set gaps [arrival_gaps $pixel_means]
 puts [format "cts: pix_clk minus cfg_clk mean arrival before the root delay %.3f ns slow, %.3f ns fast" {*}$gaps]
 

@@ -8,13 +8,12 @@ if [ "$1" = "--check" ]; then
 fi
 out=$1
 shift
-new=$(cat "$@" | sha256sum | cut -d' ' -f1) || exit 1
-if [ $check -eq 1 ]; then
-  [ -f "$out" ] && [ "$(cat "$out")" = "$new" ]
-  exit $?
-fi
+new=$(cat "$@" | sha256sum | cut -d' ' -f1)
 if [ -f "$out" ] && [ "$(cat "$out")" = "$new" ]; then
   exit 0
+fi
+if [ $check -eq 1 ]; then
+  exit 1
 fi
 mkdir -p "$(dirname "$out")"
 echo "$new" > "$out"
