@@ -65,7 +65,8 @@ $(SBR_BUILD)/floorplan/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/floorpla
 $(SBR_BUILD)/power/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/power.tcl $(SBR_BUILD)/floorplan/sbr.odb FORCE
 	$(stamp_inputs)
 
-$(SBR_BUILD)/place/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/place.tcl $(SBR_BUILD)/power/sbr.odb \
+$(SBR_BUILD)/place/inputs.sha256: $(LAYOUT_COMMON) $(SBR_ROOT)/flow/place.tcl $(SBR_ROOT)/flow/spares.tcl \
+    $(SBR_BUILD)/power/sbr.odb \
     $(wildcard $(SBR_ROOT)/flow/scan_stitch.tcl) FORCE
 	$(stamp_inputs)
 

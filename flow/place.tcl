@@ -27,6 +27,9 @@ set density [expr {min(0.9, $placed_area / $row_area + 0.05)}]
 puts [format "place: cells take %.1f%% of the rows, target density %.2f" [expr {100 * $placed_area / $row_area}] $density]
 global_placement -routability_driven -density $density {*}[extra_options global_placement]
 
+# Spare cells, ahead of the stitching so that their flops join the chains
+source $flow_dir/spares.tcl
+
 # Scan chains, stitched by location
 if {[file exists $flow_dir/scan_stitch.tcl]} {
   source $flow_dir/scan_stitch.tcl
@@ -79,7 +82,7 @@ foreach name $port_buffers {
 }
 pad_cells
 detailed_placement
-foreach name $port_buffers {
+foreach name [concat $port_buffers $spare_names] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
