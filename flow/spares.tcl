@@ -145,6 +145,7 @@ set db [ord::get_db]
 set spare_names {}
 set spare_gates {}
 set spare_ties {}
+set spare_lows {}
 set number [dict create]
 foreach site $spare_sites {
   lassign $site band x y
@@ -155,7 +156,7 @@ foreach site $spare_sites {
     lappend kinds flop_cfg $spare_cfg_flop
   }
 
-  set tie_net [odb::dbNet_create $spare_block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $spare_block ${prefix}_low]
   set tie [odb::dbInst_create $spare_block [$db findMaster $spare_tie] ${prefix}_tie]
   [$tie findITerm LO] connect $tie_net
   set cells [list $tie]
@@ -181,6 +182,7 @@ foreach site $spare_sites {
     }
   }
   lappend spare_ties [$tie getName]
+  lappend spare_lows [$tie_net getName]
 
   set width 0
   foreach inst $cells {
@@ -215,5 +217,5 @@ foreach site $spare_sites {
 # Repair must neither remove nor resize the gates and ties, nor buffer the tie nets. The flops stay free, since the
 # clock tree builder stops on an untouchable sink.
 set_dont_touch [get_cells [concat $spare_gates $spare_ties]]
-set_dont_touch [get_nets $spare_ties]
+set_dont_touch [get_nets $spare_lows]
 puts "spares: [llength $spare_sites] groups, [llength $spare_names] cells"
