@@ -278,8 +278,9 @@ as 0.
      - W1C
      - 0
      - Sticky errors: bit 0 ``NO_SOF``, bit 1 ``ROW_LENGTH``, bit 2
-       ``FRAME_LENGTH``. Writing 1 clears a bit; an event in the same cycle wins.
-       Pixel domain.
+       ``FRAME_LENGTH``. Bit 3 ``SATURATED`` (revision A1 only, see
+       Saturated pixels). Writing 1 clears a bit; an event in the same cycle
+       wins. Pixel domain.
    * - 0x010
      - ``CLIP_LEVEL``
      - RW
@@ -351,3 +352,67 @@ Counters and snapshots
 Reading the ports
    ``s_axi_bresp`` and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR). ``s_axi_bvalid``
    and ``s_axi_rvalid`` stay high until their ready.
+
+Saturated pixels (revision A1)
+------------------------------
+
+Revision A1 is a metal-only fix of revision A. It adds one status bit and changes
+nothing else on this page. ``CLIP_COUNT`` counts every repaired pixel, whatever
+its repair code, so software cannot tell a frame with saturated pixels from one
+with single-sample repairs only. ``SATURATED`` tells it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit 3
+     - Revision A
+     - Revision B
+     - Revision A1
+   * - Read
+     - 0
+     - 0
+     - ``SATURATED``
+   * - Write of 1
+     - No effect
+     - No effect
+     - Clears ``SATURATED``
+
+Let edge E be the ``pix_clk`` edge on which a beat leaves ``rep_out``, that is,
+the edge on which ``rep_out_valid`` goes high with it. When any pixel of that
+beat has repair code 3 (bits ``[65:64]`` of its 68-bit pixel equal to 3, in any
+lane), ``SATURATED`` is set on edge E+1. Codes 1 and 2 never set it.
+
+The bit is cleared by a write to ``STATUS`` with bit 3 of the data and byte
+strobe 0 set, as bits 0 to 2 are, but one ``pix_clk`` edge later. Bits 0 to 2
+clear on the edge before the one on which ``s_axi_bvalid`` of the write rises.
+``SATURATED`` clears on the edge on which ``s_axi_bvalid`` rises, because the bit
+is placed far from the register block and its clear is registered once on the
+way. A clear on edge C removes the beats that left on edge C-2 or earlier. A beat
+that left on edge C-1 sets the bit on edge C itself, and that event wins over the
+clear. A read returns the bit as it stood after the ``pix_clk`` edge two edges
+before the one on which ``s_axi_rvalid`` rises. A read issued after the write's
+response therefore sees the clear, and so does a read taken on the same edge as
+the write, which is served after it. The earliest such read samples the bit two
+edges after the clear.
+
+``pix_rst_n`` clears the bit, and a beat that left on the edge before the pin
+fell does not set it after the reset. ``cfg_rst_n`` alone leaves it as it is, as
+it leaves the other sticky bits, and beats that leave while ``cfg_rst_n`` acts
+still set it.
+
+``FRAME_COUNT`` counts a frame on the second ``pix_clk`` edge after the edge on
+which the frame's last beat leaves, one edge after ``SATURATED`` has taken that
+beat. Reads are served one at a time, so this gives software the following rule.
+If a read of ``FRAME_COUNT`` returns a count that includes frame n, a read of
+``STATUS`` issued after it returns bit 3 set when a pixel of frame n with repair
+code 3 left ``rep_out`` on or after edge C-1 of the last clear of bit 3 (C being
+the edge on which that write's ``s_axi_bvalid`` rose), and ``pix_rst_n`` has not
+acted since. A 0 therefore means that frame n had no code-3 pixel from that edge
+on. A 1 does not name the frame: it may come from an earlier
+frame that was not cleared, or from frame n+1, whose beats may already be
+leaving.
+
+For example, software that wants one flag a frame waits for ``FRAME_COUNT`` to
+move, reads ``STATUS`` and then writes 0x8 to it. The clear also removes the
+code-3 pixels of frame n+1 that left on edge C-2 or earlier, so the flag of frame
+n+1 is complete only when that frame's first beat leaves on edge C-1 or later.

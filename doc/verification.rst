@@ -99,6 +99,158 @@ check that the macro never sees a read and a write of one word in a cycle. The
 ``status``, ``resets_pix``, ``resets_cfg``, ``motion`` and ``axi`` runs, coverage,
 mutants and the netlist runs are not made at two lanes.
 
+Revision A1
+-----------
+
+Revision A1 adds ``STATUS`` bit 3, ``SATURATED`` (:doc:`interface`, section
+Saturated pixels). Revision A's RTL, model, testbench and cases stay as they are.
+Revision A1's are made by make: ``make reva1-sources`` copies ``rtl``, ``model``,
+``tb`` and ``tests/cases`` to ``build/sbr_reva1/src`` and applies the three
+patches in ``eco/reva1``, and fails if a hunk needs fuzz or an offset.
+``make reva1-cases`` then runs the patched generator in the copy, which writes
+every case again at both lane counts (36 s). The copy is made again only when the
+content of a source or a patch changes. ``make reva1-sources`` stopped on a copy
+of ``rtl.patch`` with one context line changed (a rejected hunk), and on one whose
+first hunk header was moved seven lines (applied with an offset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - What it changes
+   * - ``rtl.patch``
+     - The event register a lane beside the output registers, the fourth status
+       bit, and its clear, registered at the middle edge in a flip-flop without
+       reset
+   * - ``model.patch``
+     - The model sets ``SATURATED`` when a frame's beats are produced. The case
+       builder places each ``STATUS`` access between the expected beats that have
+       certainly left and those that may have left, and expects bit 3 only where
+       that range decides it (it masks the bit elsewhere). These bounds count
+       records, not edges, so they did not change when the clear of bit 3 moved
+       one edge later. New steps in the generator and new model self-checks
+   * - ``bench.patch``
+     - A monitor that rebuilds ``SATURATED`` from the ports with the edges of the
+       specification and checks bit 3 of every ``STATUS`` read that ends with
+       OKAY, in every run. It counts how often a case met each edge and fails a
+       case that asks for more. Also ``+cases=FOLDER``, so that the sign-off bench
+       can run from the project root on the copy's cases, and bits that a
+       decided read leaves unchecked in its first outcome
+
+The sign-off bench takes at most twelve runs, so at four lanes the ``SATURATED``
+steps follow revision A's ``status`` case in the same run, and the run list of
+``eco/reva1/design.json`` keeps revision A's names. At two lanes they make a run
+of their own, ``saturated``, the ninth of ``make reva1-bench-l2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it checks
+   * - Code 3 in each lane
+     - One code-3 pixel in lane 0 to 3 (0 to 1 at two lanes), with repairs 1 and 2
+       in the other lanes of its beat; ``CLIP_COUNT``, set, clear
+   * - Repairs 1 and 2 only
+     - A frame with 128 of them: ``CLIP_COUNT`` counts them and bit 3 stays 0
+   * - Clears with no event near
+     - A clear of a clear bit, and a clear while beats without code 3 leave
+   * - Beside ``ROW_LENGTH``
+     - Each bit cleared alone, bit 3 written with byte strobe 0 off, and a write
+       of 0xFFFFFFF7
+   * - Reads over the set edge
+     - Ten frames with one code-3 beat, read on edges from two before it to three
+       after it, on both ``cfg_clk`` phases. The read whose sample edge is E+1
+       and the one whose sample edge is E must each occur twice
+   * - Clears over a code-3 beat
+     - Ten frames, with the clear on edges around the beat's. A clear acting on
+       the edge on which the beat sets the bit, and one acting on the edge after,
+       must each occur twice. The clear acts on the edge on which
+       ``s_axi_bvalid`` rises
+   * - ``FRAME_COUNT`` rule
+     - Three sweeps of seven frames. A ``FRAME_COUNT`` read near the frame's end
+       decides whether the frame was counted, and a ``STATUS`` read right after
+       it must then show bit 3 when the code-3 pixel is in the frame's last beat,
+       and 0 in the third sweep, whose frames have none. Each sweep must reach
+       both outcomes
+   * - Resets
+     - ``pix_rst_n`` alone while a code-3 beat leaves on every edge, on both
+       phases; ``cfg_rst_n`` alone while they leave and after they have left;
+       reads on the first ``cfg_clk`` edge after each reset, and a clear on the
+       first edge after ``cfg_rst_n``
+
+These runs were made on the present sources, with the clear of bit 3 registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make reva1-model-test``
+     - 28 self-checks passed (2 s)
+   * - ``make reva1-bench``, the sign-off command's ``design`` and ``bench`` on
+       ``signoff/sbr_reva1.toml`` with 4 cores
+     - Passed: 14 of 14 design items, 16 of 16 bench items, the twelve four-lane
+       runs in Verilator (17 s). ``status`` checked 159 ``STATUS`` reads against
+       the monitor and met each of the four edges exactly twice, the least that
+       the case asks for
+   * - The twelve four-lane runs in the simulator, started by hand with the
+       two-lane script's options less the lane define, from a copy of the
+       patched sources
+     - 12 of 12 passed
+   * - ``make reva1-bench-l2``
+     - 9 of 9 passed (4 s). ``saturated`` checked 85 ``STATUS`` reads and met
+       each edge exactly twice
+   * - ``make xprop`` on the patched RTL, in the order of
+       ``eco/reva1/design.json``
+     - 1 passed, 0 failed (400 cycles)
+   * - Revision A's testbench and cases on revision A1's RTL
+     - All twelve fail, on 55 ``STATUS`` reads that differ in bit 3 alone, as the
+       specification expects
+
+Coverage, mutants and the netlist runs were not made for revision A1. The
+four-state check looks at the control outputs only, so it does not see the clear
+register of bit 3, which has no reset. A separate run of the same testbench that
+also watched that register and the four status bits found them known in every
+checked cycle. That run was not seen to fail on a bad input.
+
+Each of the following wrong RTL variants was applied to a scratch copy of the
+patched sources with the registered clear, and the four-lane ``status`` run and
+the two-lane ``saturated`` run both failed on it. The steps are named only for
+the two clear variants, found by the edges at which the monitor counted the
+clears. For the others, the table gives the error count of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failures (four lanes, two lanes)
+   * - The clear winning over an event on its edge
+     - 2 and 2, all in clears over a code-3 beat (monitor, bit read 0 where the
+       beat had set it on the clear's edge)
+   * - Bit 3 cleared on the middle edge, as bits 0 to 2 are
+     - 2 and 2, all in clears over a code-3 beat (monitor, bit read 1 where the
+       beat had set it on the edge before the clear)
+   * - The bit set one edge late
+     - 4 and 4 (monitor)
+   * - The highest lane ignored
+     - 13 and 23 (expected values and monitor)
+   * - Code 2 taken as code 3
+     - 27 and 20 (expected values and monitor)
+   * - Bit 3 of the write data not wired to the clear
+     - 68 and 64 (expected values and monitor)
+   * - ``cfg_rst_n`` clearing the status
+     - 6 and 6 (expected values and monitor)
+   * - ``pix_rst_n`` leaving bit 3 alone
+     - 41 and 10 (expected values and monitor, some reads unknown)
+   * - A frame's last beat never setting the bit
+     - 17 and 17 (expected values and monitor)
+
+Without ``~pix_rst`` in the event register's input both runs still pass. The
+term cannot show at the ports. A value that the event register takes while the
+reset acts reaches a status register that the reset still holds at 0, except on
+the last release edge, and by then the lanes' valid bits are already low. The
+term stays because the spare flip-flops have no reset.
+
 Own checks
 ----------
 
@@ -170,6 +322,18 @@ Not covered
   and order, with zero delays; shift timing rests on sign-off in the ``shift``
   mode.
 * Counter wrap at 2^21 pixels and 2^16 frames is not reached by any run.
+* The sweeps of events against a clear on ``STATUS`` bits 0 to 2 allow a margin
+  of several edges, so a clear that wins over an event on its own edge is not
+  caught there. Revision A's ``status`` run passed on a copy of revision A's RTL
+  changed that way, with its sweeps moved by one decision. Bit 3 of revision A1
+  is checked at the exact edge.
+* A write to ``STATUS`` in the first cycles after ``pix_rst_n`` ends, while the
+  configuration side still sees the pixel side as inactive, completes with SLVERR,
+  yet its clear request still reaches the pixel side, which is out of reset by
+  then. Found by reading the RTL, not by a run: a status bit set by an event in
+  those cycles would be cleared by a write that the specification says has no
+  effect. It holds for bits 0 to 2 in every revision and for bit 3 in A1. No case
+  reaches it, and the bench's bit-3 monitor clears only on OKAY.
 * Equivalence is proved in functional mode only, with ``scan_en`` and
   ``scan_mode`` held at 0.
 * SRAM timing rests on the kit's typical view alone, so slack on paths through the
