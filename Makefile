@@ -70,6 +70,10 @@ include tools/xprop.mk
 # Revision B, by ECO on revision A's routed database
 -include eco/eco.mk
 
+# Revision A1, a metal-only fix on revision A's routed database: its patched sources, then its layout stages
+include eco/reva1_sources.mk
+-include eco/reva1.mk
+
 # Hand-off views of both revisions for chip integration
 -include flow/handoff.mk
 
@@ -94,7 +98,7 @@ early: $(SBR_BUILD)/place/sbr.odb
 	signoff run signoff/sbr.toml --early $(BUILD)/place/sbr.def --out build/signoff/sbr.early
 
 # Continuous integration: model, bench at both lane counts, mutants, the flow at full size, its gates and
-# equivalence
+# equivalence, revision B's ECO, and revision A1's metal fix with its equivalence and patched bench
 ci:
 	$(MAKE) model-test
 	signoff run signoff/sbr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -106,9 +110,15 @@ ci:
 	$(MAKE) clock-report
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
 	$(MAKE) xprop
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) eco
+	$(MAKE) reva1 reva1-floorplan
+	$(MAKE) reva1-equiv
+	$(MAKE) reva1-cases
+	signoff run signoff/sbr_reva1.toml --only lock,design,bench --out build/signoff/ci-reva1
+	$(MAKE) reva1-bench-l2
+	@echo "ci: 17 passed, 0 failed"
 
-# Full sign-off of both revisions, with the project's own checks
+# Full sign-off of revisions A, B and A1, with the project's own checks
 signoff:
 	$(MAKE) layout
 	signoff run signoff/sbr.toml --record --out build/signoff/sbr
@@ -119,6 +129,9 @@ signoff:
 	python3 scripts/check_floorplan.py build/sbr_revb/final/sbr.def $(BUILD)/place/scan_chains.txt --revision b
 	$(MAKE) scan-sim SCAN_NETLIST=build/sbr_revb/final/sbr.v SCAN_SIM_DIR=build/sbr_revb/scan_sim
 	$(MAKE) equiv EQUIV_NETLIST=build/sbr_revb/final/sbr.v
+	$(MAKE) reva1 reva1-synth reva1-cases
+	signoff run signoff/sbr_reva1.toml --record --out build/signoff/sbr-reva1
+	$(MAKE) reva1-floorplan reva1-scan-sim reva1-xprop reva1-equiv reva1-bench-l2
 	$(MAKE) handoff
 
 # Hold cells of the clock tree and global route stages by endpoint class
