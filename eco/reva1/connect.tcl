@@ -113,8 +113,8 @@ proc group_of {inst} {
 }
 
 # The copy of a tapped signal nearest a spare cell
-proc tap {root inst} {
-  nearest_tree_net $root {*}[center $inst]
+proc tap {root inst {want 0}} {
+  nearest_tree_net $root {*}[center $inst] $want
 }
 
 # A spare cell taken for the fix
@@ -173,12 +173,20 @@ proc pin_net {name pin} {
   return $net
 }
 
+# Cells that pass a signal on unchanged or inverted, by master name
+set buffer_cells {__(buf|bufbuf|clkbuf)_[0-9]+$}
+set inverter_cells {__(inv|clkinv)_[0-9]+$}
+
 # The net of a buffer tree nearest a point
-# The tree starts at a root net and goes on through buffers and inverters. Only nets behind an even number of
-# inverters carry the root's value, and of those the one whose driver lies nearest the point is taken.
-proc nearest_tree_net {root x y} {
-  set best $root
-  set best_gap [distance $x $y {*}[center [[$root getFirstOutput] getInst]]]
+# The tree starts at a root net and goes on through buffers and inverters. Nets behind an even number of inverters carry
+# the root's value and the others its inverse; of those with the wanted parity, the one whose driver lies nearest the
+# point is taken.
+proc nearest_tree_net {root x y {want 0}} {
+  set best ""
+  if {!$want} {
+    set best $root
+    set best_gap [distance $x $y {*}[center [[$root getFirstOutput] getInst]]]
+  }
   set queue [list [list $root 0]]
   while {[llength $queue]} {
     lassign [lindex $queue 0] net inverted
@@ -187,10 +195,10 @@ proc nearest_tree_net {root x y} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+      if {[regexp $::buffer_cells $master]} {
         set output [[$inst findITerm X] getNet]
         set parity $inverted
-      } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+      } elseif {[regexp $::inverter_cells $master]} {
         set output [[$inst findITerm Y] getNet]
         set parity [expr {!$inverted}]
       } else {
@@ -198,15 +206,33 @@ proc nearest_tree_net {root x y} {
       }
       if {$output eq "NULL"} continue
       lappend queue [list $output $parity]
-      if {$parity} continue
+      if {$parity != $want} continue
       set gap [distance $x $y {*}[center $inst]]
-      if {$gap < $best_gap} {
+      if {$best eq "" || $gap < $best_gap} {
         set best $output
         set best_gap $gap
       }
     }
   }
+  if {$best eq ""} {
+    error "fix: no copy of [$root getName] with parity $want"
+  }
   return $best
+}
+
+# The first net behind a net that is not a buffer's or inverter's output, and the number of inversions on the way
+proc source_of {net} {
+  set parity 0
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp $::inverter_cells $master]} {
+      set parity [expr {!$parity}]
+    } elseif {![regexp $::buffer_cells $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  list $net $parity
 }
 
 # A long connection, carried by repeaters from the groups along its way
@@ -275,17 +301,24 @@ proc repeater_kind {group} {
 # the pixel-side middle edge and its inverse, and the clear decode of STATUS come from synthesis' own cells; the
 # equivalence check of the routed netlist with the patched RTL proves that each carries what the patch needs.
 set reset_root [pin_net {u_pix_reset_sync.rst$_DFF_PN1_} Q]
-set load_enable_root [pin_net _063051_ X]
-proc buffered_source {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL" &&
-         [regexp {__(buf|clkbuf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
+# The load enable is the input of lane 0's first output register's data gate that comes, through buffers and
+# inverters, from a gate fed by lane 0's out_valid.
+set valid [pin_net {gen_lane[0].u_lane.out_valid$_SDFF_PP0_} Q]
+set output_gate [[[pin_net {rep_out_data[65]$_SDFFE_PP0P_} D] getFirstOutput] getInst]
+set load_enable_root ""
+foreach iterm [$output_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [source_of [$iterm getNet]] net parity
+  set gate [[$net getFirstOutput] getInst]
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal] && [lindex [source_of [$input getNet]] 0] eq $valid} {
+      set load_enable_root $net
+      set load_enable_parity $parity
+    }
   }
-  return $net
 }
-set sources [lmap iterm [[find_inst _063051_] getITerms] { expr {[$iterm isInputSignal] ? [buffered_source [$iterm getNet]] : [continue]} }]
-if {[pin_net {gen_lane[0].u_lane.out_valid$_SDFF_PP0_} Q] ni $sources} {
-  error "fix: _063051_ is not fed by lane 0's out_valid"
+if {$load_enable_root eq ""} {
+  error "fix: no input of [$output_gate getName] comes from lane 0's out_valid"
 }
 set middle_edge [pin_net _035580_ X]
 set middle_edge_n [pin_net _035581_ Y]
@@ -325,7 +358,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set flop [take $group flop_0 "lane $lane event register"]
   attach $nand A [[$code1 findITerm Q] getNet]
   attach $nand B [[$code0 findITerm Q] getNet]
-  attach $inv A [tap $load_enable_root $inv]
+  attach $inv A [tap $load_enable_root $inv $load_enable_parity]
   attach $nor A [output_net $nand Y saturated_code$lane]
   attach $nor B [output_net $inv Y saturated_valid_n$lane]
   attach $flop D [output_net $nor Y saturated_next$lane]
