@@ -90,6 +90,14 @@ if {[llength $removed]} {
 puts [format "detail_route: %d cells taken out of the cfg_clk root, pix_clk minus cfg_clk mean arrival %.3f ns slow,\
  %.3f ns fast" [llength $removed] {*}$gaps]
 
+# SRAM outputs on extracted wires
+# Sign-off reads a routed net's capacitance about a fifth higher than the flow's extraction at ss: one SRAM output net
+# that the flow put at 23.0 fF read 27.67 fF in run S17, over the SRAM's 27.56 fF limit. The repair after routing
+# therefore holds the SRAM outputs to 80% of their limit. The cells' own limits lie far above their loads.
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == output"]
+set_max_capacitance 0.022 $sram_outputs
+puts "detail_route: [llength $sram_outputs] SRAM outputs held to 22.0 fF"
+
 hook after_route
 hook before_save
 save_stage detail_route
