@@ -237,22 +237,26 @@ proc source_of {net} {
 
 # A long connection, carried by repeaters from the groups along its way
 # A spare gate or flop drives a long wire slowly, so a connection of more than 300 um starts with a repeater in the
-# driver's own group. Further repeaters follow, each in the group that comes closest to the target within one hop of
-# the last, until the target lies within one hop. A repeater is the group's buffer, or its two inverters in series.
-set hop [expr {900 * $dbu}]
+# driver's own group. Further repeaters follow, each in the group that comes closest to the target within reach of the
+# last, until the target is within reach. A repeater is the group's 4x buffer, which reaches 600 um, or else its two
+# 2x inverters in series, which reach 300 um. Routed on met1 to met3 around the held wires, a 900 um hop of the buffer
+# and a 600 um hop of the inverters each gave about 1.3 to 1.5 ns of slew at ss.
+set reach(buf_0) [expr {600 * $dbu}]
+set reach(inv_0) [expr {300 * $dbu}]
 proc repeat {net from_group x y name} {
   set group $from_group
   set at_x [dict get $::groups $group x]
   set at_y [dict get $::groups $group y]
   set count 0
-  while {[distance $at_x $at_y $x $y] > ($count == 0 ? 300 * $::dbu : $::hop)} {
+  set limit [expr {300 * $::dbu}]
+  while {[distance $at_x $at_y $x $y] > $limit} {
     if {$count > 0} {
       set group ""
       set best_left [expr {[distance $at_x $at_y $x $y] - 100 * $::dbu}]
       dict for {candidate record} $::groups {
         set candidate_x [dict get $record x]
         set candidate_y [dict get $record y]
-        if {[distance $at_x $at_y $candidate_x $candidate_y] > $::hop} continue
+        if {[distance $at_x $at_y $candidate_x $candidate_y] > $limit} continue
         set left [distance $candidate_x $candidate_y $x $y]
         if {$left > $best_left || [repeater_kind $candidate] eq ""} continue
         set group $candidate
@@ -260,6 +264,21 @@ proc repeat {net from_group x y name} {
       }
       if {$group eq ""} {
         error "fix: no repeater on the way to ([expr {$x / $::dbu}], [expr {$y / $::dbu}]) for $name"
+      }
+    }
+    # Where the driver's own group has no repeater left, the nearest group within 300 um gives one.
+    if {$count == 0 && [repeater_kind $group] eq ""} {
+      set group ""
+      dict for {candidate record} $::groups {
+        set gap [distance $at_x $at_y [dict get $record x] [dict get $record y]]
+        if {$gap > 300 * $::dbu || [repeater_kind $candidate] eq ""} continue
+        if {$group eq "" || $gap < $best_gap} {
+          set group $candidate
+          set best_gap $gap
+        }
+      }
+      if {$group eq ""} {
+        error "fix: no repeater within 300 um of the driver of $name"
       }
     }
     set kind [repeater_kind $group]
@@ -278,6 +297,7 @@ proc repeat {net from_group x y name} {
       attach $second A [output_net $first Y ${name}_r${count}n]
       set net [output_net $second Y ${name}_r$count]
     }
+    set limit $::reach($kind)
     set at_x [dict get $::groups $group x]
     set at_y [dict get $::groups $group y]
   }
@@ -301,24 +321,31 @@ proc repeater_kind {group} {
 # the pixel-side middle edge and its inverse, and the clear decode of STATUS come from synthesis' own cells; the
 # equivalence check of the routed netlist with the patched RTL proves that each carries what the patch needs.
 set reset_root [pin_net {u_pix_reset_sync.rst$_DFF_PN1_} Q]
-# The load enable is the input of lane 0's first output register's data gate that comes, through buffers and
-# inverters, from a gate fed by lane 0's out_valid.
+# The load enable is the input of lane 0's first output register's data gate that pairs with the pixel bit: the gate
+# is an AND-OR (a22o), the register's next value is load enable and pixel bit, or hold and the register's own value.
+# Its source must be a gate fed, through buffers and inverters, by lane 0's out_valid.
 set valid [pin_net {gen_lane[0].u_lane.out_valid$_SDFF_PP0_} Q]
+set pixel_bit [pin_net {gen_lane[0].u_lane.out_pixel[65]$_DFF_P_} Q]
 set output_gate [[[pin_net {rep_out_data[65]$_SDFFE_PP0P_} D] getFirstOutput] getInst]
+if {![string match *__a22o_* [[$output_gate getMaster] getName]]} {
+  error "fix: [$output_gate getName] is no a22o, so the load enable cannot be told from its pins"
+}
 set load_enable_root ""
-foreach iterm [$output_gate getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [source_of [$iterm getNet]] net parity
-  set gate [[$net getFirstOutput] getInst]
-  foreach input [$gate getITerms] {
-    if {[$input isInputSignal] && [lindex [source_of [$input getNet]] 0] eq $valid} {
-      set load_enable_root $net
-      set load_enable_parity $parity
-    }
-  }
+foreach {pin partner} {A1 A2 A2 A1 B1 B2 B2 B1} {
+  if {[lindex [source_of [[$output_gate findITerm $pin] getNet]] 0] ne $pixel_bit} continue
+  lassign [source_of [[$output_gate findITerm $partner] getNet]] load_enable_root load_enable_parity
 }
 if {$load_enable_root eq ""} {
-  error "fix: no input of [$output_gate getName] comes from lane 0's out_valid"
+  error "fix: no input of [$output_gate getName] carries lane 0's pixel bit 65"
+}
+set fed_by_valid 0
+foreach input [[[$load_enable_root getFirstOutput] getInst] getITerms] {
+  if {[$input isInputSignal] && [lindex [source_of [$input getNet]] 0] eq $valid} {
+    set fed_by_valid 1
+  }
+}
+if {!$fed_by_valid} {
+  error "fix: the load enable of [$output_gate getName] does not come from lane 0's out_valid"
 }
 set middle_edge [pin_net _035580_ X]
 set middle_edge_n [pin_net _035581_ Y]
@@ -372,20 +399,46 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # middle edge, and the sticky bit clears on the next edge. The decode's net gains only a short branch there, since its
 # own paths to STATUS bits 0 to 2 have little slack. clear = (strobe 0 and data bit 3), selected by NOR(write decode
 # inverted, middle edge inverted) through a mux whose input 0 stays on the tie.
+# The read path takes the group beside the read data register, so the clear takes the next group to the decode's
+# driver, which keeps the register block's crowded group to a few new pins.
 lassign [center $read_flop] read_x read_y
-set register_group [nearest_group $read_x $read_y {flop_0 mux2_0 nor2_0 nor2_1 nand2_0 or2_0 inv_0}]
+set read_group [nearest_group $read_x $read_y {or2_0 nand2_0 nor2_0 inv_0}]
+lassign [center [[$status_write_n getFirstOutput] getInst]] decode_x decode_y
+set clear_group ""
+set kinds {flop_0 mux2_0 nor2_0}
+foreach _ {1} {
+  dict for {group record} $groups {
+    if {$group eq $read_group} continue
+    set free 1
+    foreach kind $kinds {
+      if {[dict get $record cells $kind] in $used} {
+        set free 0
+      }
+    }
+    if {!$free || [repeater_kind $group] eq ""} continue
+    set gap [distance $decode_x $decode_y [dict get $record x] [dict get $record y]]
+    if {$clear_group eq "" || $gap < $clear_gap} {
+      set clear_group $group
+      set clear_gap $gap
+    }
+  }
+}
+if {$clear_group eq ""} {
+  error "fix: no group for the clear register"
+}
 set clear_and [take_near and2 "strobe 0 and data bit 3" [list $strobe0 $write_data3]]
 attach $clear_and A [tap $strobe0 $clear_and]
 attach $clear_and B [tap $write_data3 $clear_and]
-set clear_flop [take $register_group flop_0 "SATURATED clear register"]
-set clear_nor [take $register_group nor2_0 "write to STATUS at the middle edge"]
-set clear_mux [take $register_group mux2_0 "clear request at the middle edge"]
+set clear_flop [take $clear_group flop_0 "SATURATED clear register"]
+set clear_nor [take $clear_group nor2_0 "write to STATUS at the middle edge"]
+set clear_mux [take $clear_group mux2_0 "clear request at the middle edge"]
 attach $clear_nor A [tap $status_write_n $clear_nor]
 attach $clear_nor B [tap $middle_edge_n $clear_nor]
 attach $clear_mux S [output_net $clear_nor Y saturated_clear_write]
-attach $clear_mux A1 [output_net $clear_and X saturated_clear_data]
+attach $clear_mux A1 [repeat [output_net $clear_and X saturated_clear_data] [group_of $clear_and] \
+  {*}[center $clear_mux] saturated_clear_data_far]
 attach $clear_flop D [output_net $clear_mux X saturated_clear_next]
-set clear [repeat [output_net $clear_flop Q saturated_clear] $register_group $sticky_x $sticky_y saturated_clear_far]
+set clear [repeat [output_net $clear_flop Q saturated_clear] $clear_group $sticky_x $sticky_y saturated_clear_far]
 
 # Sticky bit: next = (bit and not clear) or any event, and 0 in reset
 # Every gate of the next state sits in the sticky register's own group. The mux's input 1 stays on the group's tie,
@@ -415,7 +468,6 @@ attach $sticky D [output_net $reset_mux X saturated_next]
 
 # Read data bit 3: the old next value, or the bit when STATUS is read at the middle edge
 # Every gate sits beside the read data register, so only the bit itself comes from afar.
-set read_group $register_group
 set read_nand [take_in $read_group nand2 "STATUS read at the middle edge, inverted"]
 attach $read_nand A [tap $status_select $read_nand]
 attach $read_nand B [tap $middle_edge $read_nand]
@@ -482,6 +534,14 @@ foreach endpoint $endpoints {
 close $stream
 if {[info exists missed]} {
   error "fix: [llength $missed] new paths miss timing: $missed"
+}
+
+# Slew and capacitance limits, which a spare gate on a long wire breaks first
+set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts "fix: [lindex $limits 0] slew and [lindex $limits 1] capacitance violations on placement estimates"
+if {[lindex $limits 0] || [lindex $limits 1]} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "fix: the patch breaks slew or capacitance limits"
 }
 
 # The patch, cell by cell

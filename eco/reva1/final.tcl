@@ -63,3 +63,13 @@ foreach line [split [read $channel] \n] {
 close $channel
 close $stream
 report_stage final none
+
+# Slew and capacitance limits on extracted wires
+# The flow repairs slew to 1.2 ns, a fifth under the SDC's limit. A metal fix repairs nothing, so its gate is the SDC's
+# own 1.5 ns, as sign-off's is.
+set_max_transition 1.5 [current_design]
+set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts "final: [lindex $limits 0] slew and [lindex $limits 1] capacitance violations"
+if {[lindex $limits 0] || [lindex $limits 1]} {
+  error "final: slew or capacitance limits are broken, see $folder/timing.rpt"
+}
