@@ -17,6 +17,19 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none {*}[extra_options clock_tree_synthesis]
+
+# Registers stay where the tree reached them
+# Timing repair may otherwise move a register far from its leaf: input-path registers went from the input strip
+# through a channel to the centre strip, 424 um from their leaf's buffer.
+set registers 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr registers
+  }
+}
+puts "cts: $registers registers fixed in place"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -148,10 +161,72 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Leaves across the north macro row
+# Setup repair may move an input-path register from the input strip through a channel to the centre strip, where its
+# leaf then reaches it through the channel. Such leaves ran 580 to 720 um, and 85 clock pins got up to 314 ps of slew
+# at tt (run S18). After setup repair, the sinks on the far side of the row from their leaf's buffer move to the
+# nearest leaf that lies wholly on their side.
+# A pin is on the north side when it lies above the row's middle, so the SRAM pins on the row's bottom edge count
+# with the centre strip below it.
+set north_bottom [[$block getCoreArea] yMax]
+set north_top 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] > [[$block getCoreArea] yMax] / 2} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    set north_top [expr {max($north_top, [$box yMax])}]
+  }
+}
+set north_middle [expr {($north_bottom + $north_top) / 2}]
+proc side {iterm} {
+  set box [$iterm getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2 > $::north_middle ? "north" : "south"}
+}
+proc split_leaves {} {
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set sides [dict create [side [$net getFirstOutput]] {}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict lappend sides [side $iterm] $iterm
+      }
+    }
+    dict set leaves $net $sides
+  }
+  set moved 0
+  dict for {net sides} $leaves {
+    if {[dict size $sides] < 2} continue
+    set far [expr {[side [$net getFirstOutput]] eq "north" ? "south" : "north"}]
+    foreach iterm [dict get $sides $far] {
+      set box [$iterm getBBox]
+      set best ""
+      dict for {other other_sides} $leaves {
+        if {$other eq $net || [dict size $other_sides] != 1 || ![dict exists $other_sides $far]} continue
+        set driver [[[$other getFirstOutput] getInst] getBBox]
+        set gap [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $other
+          set best_gap $gap
+        }
+      }
+      if {$best eq ""} {
+        error "cts: no leaf on the $far side for [[$iterm getInst] getName]"
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "cts: $moved clock pins moved to a leaf on their side of the north macro row"
+}
+
 # Timing repair
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0.1 {*}[extra_options repair_timing]
 set cells_setup [llength [$block getInsts]]
+split_leaves
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin(cts) {*}[extra_options repair_timing] {*}[extra_options repair_timing_hold]
 set cells_hold [llength [$block getInsts]]
 puts "cts: setup repair added [expr {$cells_setup - $cells_before}] cells, hold repair [expr {$cells_hold - $cells_setup}]"
