@@ -179,13 +179,27 @@ set inverter_cells {__(inv|clkinv)_[0-9]+$}
 
 # The net of a buffer tree nearest a point
 # The tree starts at a root net and goes on through buffers and inverters. Nets behind an even number of inverters carry
-# the root's value and the others its inverse; of those with the wanted parity, the one whose driver lies nearest the
-# point is taken.
+# the root's value and the others its inverse; of those with the wanted parity, the one with a pin nearest the point
+# is taken, since the new branch joins the net's wire there.
+proc net_gap {net x y} {
+  set gap ""
+  foreach iterm [$net getITerms] {
+    set d [distance $x $y {*}[center [$iterm getInst]]]
+    if {$gap eq "" || $d < $gap} {
+      set gap $d
+    }
+  }
+  return $gap
+}
 proc nearest_tree_net {root x y {want 0}} {
   set best ""
   if {!$want} {
     set best $root
-    set best_gap [distance $x $y {*}[center [[$root getFirstOutput] getInst]]]
+    set best_gap [net_gap $root $x $y]
+    # A register drives its own net weakly, so a buffered copy 300 um further away is still the better tap.
+    if {[[[$root getFirstOutput] getInst] findITerm CLK] ne "NULL"} {
+      set best_gap [expr {$best_gap + 300 * $::dbu}]
+    }
   }
   set queue [list [list $root 0]]
   while {[llength $queue]} {
@@ -207,7 +221,7 @@ proc nearest_tree_net {root x y {want 0}} {
       if {$output eq "NULL"} continue
       lappend queue [list $output $parity]
       if {$parity != $want} continue
-      set gap [distance $x $y {*}[center $inst]]
+      set gap [net_gap $output $x $y]
       if {$best eq "" || $gap < $best_gap} {
         set best $output
         set best_gap $gap

@@ -173,6 +173,37 @@ proc problem_boxes {report margin} {
   return $boxes
 }
 
+# Held nets beside some boxes, wired on met1 to met3 alone, become changed nets to be routed again
+proc release_near {boxes} {
+  set count 0
+  foreach net $::held {
+    if {[$net getSigType] ne "SIGNAL" || ![llength [$net getSWires]]} continue
+    if {![near_boxes $net $boxes] || ![low_layers_only $net]} continue
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    dict set ::changed [$net getName] $net
+    lappend ::released [$net getName]
+    incr count
+  }
+  set ::held [lmap net $::held { expr {[dict exists $::changed [$net getName]] ? [continue] : $net} }]
+  return $count
+}
+
+# The output pins of the spares in use were never routed, and held wires can shut them in, which stops the router
+# (DRT-0073). The held nets within 1 um of them are released before the first round.
+set dbu [$block getDbUnitsPerMicron]
+set boxes {}
+dict for {name net} $changed {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match spare_* [[$driver getInst] getName]]} continue
+  set pin [$driver getBBox]
+  lappend boxes [list [expr {[$pin xMin] - $dbu}] [expr {[$pin yMin] - $dbu}] [expr {[$pin xMax] + $dbu}] \
+    [expr {[$pin yMax] + $dbu}]]
+}
+puts "route_held: [release_near $boxes] held nets released beside [llength $boxes] spare outputs"
+
 for {set round 1} {$round <= 4} {incr round} {
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
@@ -188,19 +219,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set boxes [problem_boxes $out/drc.rpt 1.0]
   puts "route_held: round $round, [llength $boxes] violations and unreached pins"
   if {![llength $boxes] || $round == 4} break
-  set count 0
-  foreach net $held {
-    if {[$net getSigType] ne "SIGNAL" || ![llength [$net getSWires]]} continue
-    if {![near_boxes $net $boxes] || ![low_layers_only $net]} continue
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    dict set changed [$net getName] $net
-    lappend released [$net getName]
-    incr count
-  }
-  set held [lmap net $held { expr {[dict exists $changed [$net getName]] ? [continue] : $net} }]
+  set count [release_near $boxes]
   puts "route_held: round $round, $count held nets released"
   if {!$count} break
 }
