@@ -182,6 +182,16 @@ proc side {iterm} {
   set box [$iterm getBBox]
   expr {([$box yMin] + [$box yMax]) / 2 > $::north_middle ? "north" : "south"}
 }
+# The net above a leaf's buffers and inverters: a clock gate's output or a clock port's net. A sink may only move to a
+# leaf of the same tree, since leaves behind the lanes' clock gates or on cfg_clk carry other clocks.
+proc tree_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
 proc split_leaves {} {
   set leaves [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -198,11 +208,13 @@ proc split_leaves {} {
   dict for {net sides} $leaves {
     if {[dict size $sides] < 2} continue
     set far [expr {[side [$net getFirstOutput]] eq "north" ? "south" : "north"}]
+    set root [tree_root $net]
     foreach iterm [dict get $sides $far] {
       set box [$iterm getBBox]
       set best ""
       dict for {other other_sides} $leaves {
         if {$other eq $net || [dict size $other_sides] != 1 || ![dict exists $other_sides $far]} continue
+        if {[tree_root $other] ne $root} continue
         set driver [[[$other getFirstOutput] getInst] getBBox]
         set gap [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
         if {$best eq "" || $gap < $best_gap} {

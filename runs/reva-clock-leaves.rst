@@ -55,10 +55,17 @@ Runs
        which then ran about 450 um of met2 down the channels
    * - A29
      - As A28, with the side taken against the row's middle
-     - 4 pins moved, no leaf crosses the row, first global route with no
-       overflow and 2 tracks after repair, final setup +0.184 ns and hold
-       +0.060 ns; sign-off's clock, electrical and slack checks pass
+     - 4 pins moved, no leaf crosses the row; sign-off's clock, electrical and
+       slack checks pass. The equivalence check of revision A1's netlist then
+       failed at the CLIP macro's ``din0[5]``: two of the moved pins had gone to
+       a leaf behind a lane's clock gate
+   * - A30
+     - As A29, a sink moving only to a leaf of its own tree (the same clock gate
+       or port above the leaf's buffers)
+     - 4 pins moved, first global route 3 tracks over and 3 after repair,
+       final setup +0.140 ns and hold +0.059 ns
 
-A29 keeps the registers fixed once the tree is built and, after setup repair,
+A30 keeps the registers fixed once the tree is built and, after setup repair,
 moves each sink that lies across the north macro row from its leaf's buffer to the
-nearest leaf on its own side (``flow/cts.tcl``). It is the new base of revision A.
+nearest leaf of its own tree on its own side (``flow/cts.tcl``). It is the new base
+of revision A.
