@@ -254,9 +254,18 @@ proc source_of {net} {
 # driver's own group. Further repeaters follow, each in the group that comes closest to the target within reach of the
 # last, until the target is within reach. A repeater is the group's 4x buffer, which reaches 600 um, or else its two
 # 2x inverters in series, which reach 300 um. Routed on met1 to met3 around the held wires, a 900 um hop of the buffer
-# and a 600 um hop of the inverters each gave about 1.3 to 1.5 ns of slew at ss.
+# and a 600 um hop of the inverters gave 1.3 to 1.5 ns of slew at ss. The south strip and the bands north of the south
+# macros meet only through the lane zones, so no hop joins them directly: a hop from the south strip into the centre
+# strip past a macro's side came out at 1.5 ns.
 set reach(buf_0) [expr {600 * $dbu}]
 set reach(inv_0) [expr {300 * $dbu}]
+proc band_of {group} {
+  lindex [split $group _] 1
+}
+proc hop_allowed {from to} {
+  set bands [list [band_of $from] [band_of $to]]
+  expr {!("south" in $bands && ([lsearch -regexp $bands {^(centre|regs|input)$}] >= 0))}
+}
 proc repeat {net from_group x y name} {
   set group $from_group
   set at_x [dict get $::groups $group x]
@@ -270,7 +279,7 @@ proc repeat {net from_group x y name} {
       dict for {candidate record} $::groups {
         set candidate_x [dict get $record x]
         set candidate_y [dict get $record y]
-        if {[distance $at_x $at_y $candidate_x $candidate_y] > $limit} continue
+        if {[distance $at_x $at_y $candidate_x $candidate_y] > $limit || ![hop_allowed $group $candidate]} continue
         set left [distance $candidate_x $candidate_y $x $y]
         if {$left > $best_left || [repeater_kind $candidate] eq ""} continue
         set group $candidate
