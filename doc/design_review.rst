@@ -323,3 +323,70 @@ layout. Runs A10 to A14 are recorded in ``runs/reva-area.rst``.
      - Low
      - Corrected.
      - None (documentation)
+
+Spare cells and revision A1
+---------------------------
+
+The plan's spare cells and the first metal fix, revision A1, were reviewed before
+any of them was built. One reviewer with only the requirements and the plan read
+that part, together with the sign-off command's notes on frozen checks and ECOs.
+The delays in the cases are hand estimates from the kit's Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR-1
+     - A code-3 pixel leaves lane 3 and the sticky bit sits in the register block
+       at the west end. The set path runs about 3,260 um on met1 to met3 through
+       spare gates and buffers, about 10.8 ns against 9.09 ns.
+     - High
+     - The sticky bit sits in the centre-strip group nearest the middle of the die.
+       Each lane registers its event locally on the edge on which the beat leaves,
+       and the bit is set on the next edge.
+     - New paths of run F1 at ss and ff (``runs/reva1-fix.rst``), sign-off of
+       revision A1 (run S18)
+   * - SR-2
+     - With the sticky bit beside the ``cfg_clk`` read and write registers, the
+       read and clear paths are a few gates long, and one of them misses hold by
+       about 70 ps at ff whichever way the two trees' arrivals differ.
+     - Medium
+     - The sticky bit is in the middle of the die, every new path is timed at ff
+       before routing, and the fix pads hold from the groups' delay cells where a
+       path is short. The clear is now taken by a pixel-side flop next to the
+       decode, so the crossing ends there.
+     - New paths of run F1 at ff (no padding was needed), sign-off of revision A1
+       (run S18)
+   * - SR-3
+     - The first form of the change masked the motion flag of saturated pixels. A
+       pixel after a flagged one that passes only the low threshold must stay
+       flagged, and revision B, proved equal to the unchanged RTL, still flags it.
+     - Medium
+     - The mask was dropped. Revision A1 only adds ``STATUS`` bit 3.
+     - Revision A1's bench runs the hysteresis cases unchanged; equivalence of
+       revision B with the unchanged RTL (run S17)
+   * - SR-4
+     - A spare scan flop with an asynchronous reset, tied to the synchronizer's
+       output, fails equivalence with the patched RTL's synchronous reset; tied
+       to the raw reset pin, it breaks the rule that the raw reset reaches only
+       the synchronizers.
+     - Low
+     - Spare flops have no reset. The fix builds the reset into D through the
+       group's mux.
+     - Equivalence of revision A1 with the patched RTL, the crossings check and
+       the bench's reset runs on revision A1 (run S18)
+   * - SR-5
+     - Moving a spare flop's clock pin onto a ``pix_clk`` leaf in the fix reroutes
+       the leaf, shifts its other sinks with no cell to repair hold, and changes
+       the clock tree that the fix must keep.
+     - Low
+     - Every spare flop is clocked from its nearest leaf in the base and sits on a
+       scan chain with its data input tied, so the fix moves only data pins. The
+       other nets are held while the changed nets route.
+     - Frozen check of revision A1 (``clock_tree``, ``base_layers``), scan shift
+       through every chain on revisions A and A1

@@ -209,6 +209,14 @@ floorplan saved 0.36 ns of insertion delay but left more clock pins over the 150
 slew limit at typical, with half again as many tree cells and 68 copies of the lane
 clock gates, so it was not adopted (``runs/reva-clock-trunk.rst``).
 
+Once the tree is built the registers stay where it reached them, and no leaf takes
+sinks on both sides of the north macro row. Setup repair had moved input-path
+registers through a channel away from their leaves, and the tree builder had put a
+north SRAM's clock pin on the row's bottom edge in a leaf of the input strip; such
+leaves ran through the channels and broke the 150 ps clock slew limit at typical.
+After setup repair, a sink across the row's middle from its leaf's buffer moves to
+the nearest leaf of its own tree on its side (``runs/reva-clock-leaves.rst``).
+
 Each reset enters a two-flop synchronizer, which alone has an asynchronous clear.
 Its output is a synchronous reset for the rest of its domain.
 
@@ -415,6 +423,113 @@ the 0.9 ns of extra input delay comes out of the slack that revision A leaves th
 The output registers stay in their lane zones, and the corridor takes the bus to
 the east third, so lane 0's outputs run about 2.2 mm, as lane 3's do in revision A.
 The interface slack of both revisions is in :doc:`integration`.
+
+Spare cells
+-----------
+
+Revision A's base layers carry spare cells, so that a late change can be made in
+metal only. We sized them from the fixes that a block like this one most often
+needs after tapeout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of fix
+     - Cells it takes
+   * - A gate on a flag or a select (mask a status event, qualify a mux select)
+     - one or two two-input gates, an inverter
+   * - A register bit with its read and clear, like a new ``STATUS`` bit
+     - a flop without reset, about eight gates (the reset goes into D through a
+       mux or a NOR), a mux for the read data
+   * - A repeater on a long net
+     - a buffer, or two inverters in series, every 900 um or so
+   * - A hold delay on a short new path
+     - one delay cell
+
+A group holds one of each gate a register bit needs and two of the commonest:
+NAND2 and NOR2 twice, AND2, OR2, XOR2, two inverters, a mux, a 4x buffer, a hold
+delay cell (``dlygate4sd3_1``) and one scan flop without reset (``sdfxtp_1``),
+with a tie cell that holds every input low. Outputs are open. A bigger fix draws
+on the neighbouring groups.
+
+The spacing follows from the drive of a spare gate. A 1x gate that drives more than
+about 300 um of wire at ss gives a slew over 1 ns, so every register should lie
+within 300 um of a group (Manhattan distance). That gives 42 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Groups
+     - Spacing
+   * - Input strip
+     - 8
+     - 445 um along the strip, at its middle height
+   * - Centre strip
+     - 12
+     - 297 um along the strip, at its middle height
+   * - South strip
+     - 8
+     - 445 um, one row above the corridor, beside the output registers
+   * - Each lane zone
+     - 3
+     - at a sixth, a half and five sixths of the zone above its output
+       registers
+   * - Register block
+     - 2
+     - at the middle of each half of its cells
+
+The register block is the AXI4-Lite registers, ``u_regs``. Placement puts it in
+the west part of the centre strip (x from 384 to 1,009 um in layout A14), next to
+its pins on the west edge, so its groups are placed by query at its cells rather
+than in the west end zone. Its groups also get a second flop, clocked by
+``cfg_clk``.
+
+The groups take 590 cells, 1.1% of the placed cells. The flow adds them after the
+first global placement (``flow/spares.tcl``), before the scan chains are stitched,
+and keeps them fixed from then on. Each spare flop is clocked from its group's clock
+net, so the tree builder gives it the nearest leaf, and it sits on a scan chain with
+its data input tied. A fix then reconnects only data pins and leaves the clock tree
+and the chains alone. The floorplan check holds the count of complete groups in
+each band, the spares' share (0.8% to 1.5%), the greatest distance from a register
+to its nearest group (at most 300 um; 280 um in the layout) and each spare flop's
+clock and chain.
+
+Revision A1
+-----------
+
+Revision A1 is the first metal fix of revision A. It adds ``STATUS`` bit 3,
+``SATURATED`` (:doc:`interface`), and changes nothing else. The patch
+(``eco/reva1/rtl.patch``) registers a saturated-pixel event in each lane on the edge
+on which the beat leaves ``rep_out``, ORs the four events into a sticky bit in the
+pixel-side registers, reads that bit like bits 0 to 2 and clears it one edge later.
+
+The fix is mapped by hand onto the spares (``eco/reva1/connect.tcl``), found by
+query from the registers and cells it taps. Each lane's event register and its two
+gates come from the group nearest the lane's output stage. The sticky bit sits in
+the centre-strip group nearest the middle of the die, on the register block's side,
+so no event travels more than about 2.1 mm, and its next state (OR of the events,
+the clear and the reset) is built in the same group. Repeaters come from the groups
+on the way: a group's buffer every 600 um at most, or its two inverters every
+300 um, and between the south strip and the bands north of the south macros only
+through a lane zone. The read path sits in the group beside the read data register,
+so only the bit itself comes from the middle of the die.
+
+The clear could not follow the plan's first form. The decode of a write to
+``STATUS`` reaches the register block about 1.1 ns before the end of the cycle at
+ss, which leaves no time to cross 1.1 mm to the sticky bit. A pixel-side spare flop
+in the group nearest that decode takes the clear at the middle edge, and the bit
+clears one ``pix_clk`` edge after bits 0 to 2. :doc:`interface` gives that edge.
+
+The fix keeps every cell where revision A put it, fill included. The changed nets
+are routed on met1 to met3 in a session of their own (``eco/reva1/route_held.tcl``),
+with every other net held as fixed shapes. Held nets that are wired on met1 to met3
+alone are released and routed again with them where they lie within 1 um of a used
+spare's output, which was never routed, and where they lie beside the router's
+violations. Nets that revision A had routed partly on met4 lose that
+wiring with their old route, so met4 and via3 lose shapes and gain none. met5 and
+via4 do not change. The fix's run record is ``runs/reva1-fix.rst``, and its sign-off
+configuration ``signoff/sbr_reva1.toml``.
 
 Verification
 ------------
