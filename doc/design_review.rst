@@ -350,7 +350,7 @@ The delays in the cases are hand estimates from the kit's Liberty files.
        Each lane registers its event locally on the edge on which the beat leaves,
        and the bit is set on the next edge.
      - New paths of run F1 at ss and ff (``runs/reva1-fix.rst``), sign-off of
-       revision A1 (run S18)
+       revision A1 (run S23)
    * - SR-2
      - With the sticky bit beside the ``cfg_clk`` read and write registers, the
        read and clear paths are a few gates long, and one of them misses hold by
@@ -358,10 +358,10 @@ The delays in the cases are hand estimates from the kit's Liberty files.
      - Medium
      - The sticky bit is in the middle of the die, every new path is timed at ff
        before routing, and the fix pads hold from the groups' delay cells where a
-       path is short. The clear is now taken by a pixel-side flop next to the
-       decode, so the crossing ends there.
+       path is short. The clear is now taken by a pixel-side flop in the group
+       nearest the write decode, so the crossing ends there.
      - New paths of run F1 at ff (no padding was needed), sign-off of revision A1
-       (run S18)
+       (run S23)
    * - SR-3
      - The first form of the change masked the motion flag of saturated pixels. A
        pixel after a flagged one that passes only the low threshold must stay
@@ -369,7 +369,7 @@ The delays in the cases are hand estimates from the kit's Liberty files.
      - Medium
      - The mask was dropped. Revision A1 only adds ``STATUS`` bit 3.
      - Revision A1's bench runs the hysteresis cases unchanged; equivalence of
-       revision B with the unchanged RTL (run S17)
+       revision B with the unchanged RTL (run S22)
    * - SR-4
      - A spare scan flop with an asynchronous reset, tied to the synchronizer's
        output, fails equivalence with the patched RTL's synchronous reset; tied
@@ -379,7 +379,7 @@ The delays in the cases are hand estimates from the kit's Liberty files.
      - Spare flops have no reset. The fix builds the reset into D through the
        group's mux.
      - Equivalence of revision A1 with the patched RTL, the crossings check and
-       the bench's reset runs on revision A1 (run S18)
+       the bench's reset runs on revision A1 (run S23)
    * - SR-5
      - Moving a spare flop's clock pin onto a ``pix_clk`` leaf in the fix reroutes
        the leaf, shifts its other sinks with no cell to repair hold, and changes

@@ -2,15 +2,19 @@ Integration notes
 =================
 
 This page is for the chip integrator. It lists what is handed over, how the block
-sits in the SoC floorplan, and what the top level must provide. Both revisions have
-the same outline, macros, clock tree and registers. They differ only in where the
-repaired output leaves the block and in the port budgets.
+sits in the SoC floorplan, and what the top level must provide. Revisions A and B
+have the same outline, macros, clock tree and registers. They differ only in where
+the repaired output leaves the block and in the port budgets. Revision A1 is a
+metal-only fix of revision A: the same cells in the same places, pins, abstract
+outline and budgets as revision A, and one more status bit (``STATUS`` bit 3, see
+the interface specification).
 
 Deliverables
 ------------
 
-``make handoff`` writes both revisions into ``build/handoff/reva`` and
-``build/handoff/revb``, after ``make layout`` and ``make eco``. Each corner's
+``make handoff`` writes the revisions into ``build/handoff/reva``,
+``build/handoff/revb`` and ``build/handoff/reva1``, after ``make layout``,
+``make eco`` and ``make reva1``. Each corner's
 timing model is written in a session of its own, so the fast model never carries
 slow delays.
 
@@ -99,7 +103,7 @@ edges aligned at the block's pins. The block times the two clocks together and h
 no synchronizer between them. Inside, the ``cfg_clk`` tree carries buffers at its
 root so that the mean arrivals of the two trees match at the registers. The
 insertion delays from the pins to the registers are below (``make clock-report``
-on layout A14).
+on layout A30, which revisions B and A1 share).
 
 .. list-table::
    :header-rows: 1
@@ -107,12 +111,12 @@ on layout A14).
    * - Clock
      - ss, 1.60 V, 100 C
      - ff, 1.95 V, -40 C
-   * - ``pix_clk``, 11,438 pins
-     - 4.962 to 5.273 ns, mean 5.133 ns
-     - 1.936 to 2.069 ns, mean 2.025 ns
-   * - ``cfg_clk``, 409 pins
-     - 5.155 to 5.220 ns, mean 5.177 ns
-     - 1.963 to 1.995 ns, mean 1.974 ns
+   * - ``pix_clk``, 11,480 pins
+     - 5.126 to 5.403 ns, mean 5.259 ns
+     - 1.986 to 2.164 ns, mean 2.065 ns
+   * - ``cfg_clk``, 411 pins
+     - 5.156 to 5.220 ns, mean 5.183 ns
+     - 1.955 to 1.986 ns, mean 1.972 ns
 
 The port budgets count from the clock arrival at a reference register whose
 arrival lies nearest its tree's mean. The resolved SDC adds that register's late
@@ -177,8 +181,9 @@ Test
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation. In shift mode
 both are 1, both clock ports carry the 25 MHz shift clock with the same edges, and
 the resets must be held high. ``scan_in[6:0]`` and ``scan_out[6:0]`` are chains on
-``pix_clk`` (1,633 to 1,635 flops each), ``scan_in[7]`` and ``scan_out[7]`` the
-chain of 409 flops on ``cfg_clk``. Each chain walks one clock-gate domain whole
+``pix_clk`` (1,639 to 1,641 flops each), ``scan_in[7]`` and ``scan_out[7]`` the
+chain of 411 flops on ``cfg_clk``. The chains take the spare flops too, which
+revision A1 uses in part. Each chain walks one clock-gate domain whole
 before the next. The order is in ``scan_chains.txt`` of the layout. The shift-mode
 constraints are ``sbr_shift_<corner>.sdc``.
 

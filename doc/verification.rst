@@ -313,6 +313,33 @@ Each of the project's own checks was run once on a bad input and failed.
    * - Model self-checks
      - ``make model-test``
      - A deliberately wrong expected value
+   * - Spare cells (floorplan check items ``spare_groups``, ``spare_share``,
+       ``spare_reach``, ``spare_flops``)
+     - ``scripts/check_floorplan.py``
+     - Copies of the placed DEF with one centre group removed, a spare buffer
+       swapped for a smaller one, every centre group removed, 39,691 extra logic
+       cells, and a spare flop's clock moved to ``cfg_clk``
+   * - Revision A1's wires against revision A
+     - ``scripts/compare_wires.py`` (in ``make reva1``)
+     - A held net's met2 end moved by 0.46 um; a moved cell; a changed supply
+       stripe and a deleted fill shape; revision A's DEF against a fix that
+       removed met4 without ``--removed-only``
+   * - Splice of the routed changed nets
+     - ``scripts/splice_def.py`` (in ``make reva1``)
+     - A changed net left unrouted in the routed DEF: no output was written
+   * - Routing of the changed nets
+     - ``eco/reva1/route_held.tcl`` (in ``make reva1``)
+     - A net list missing one stripped net, an unknown net name, and a fill shape
+       over a held wire each stopped the stage
+   * - New paths and limits of revision A1
+     - ``eco/reva1/connect.tcl``, ``eco/reva1/final.tcl`` (in ``make reva1``)
+     - Real inputs during the fix's development: four new paths at -3.3 to
+       -4.0 ns on estimates stopped the connect stage, and five slew and one
+       capacitance violations on extracted wires stopped the final stage
+   * - Equivalence of revision A1 with the patched RTL
+     - ``make reva1-equiv``
+     - A fix that tapped the output registers' hold enable in place of their
+       load enable: not equivalent at ``s_axi_rdata[3]``
 
 Not covered
 -----------

@@ -471,6 +471,136 @@ without fill, taps and decap cells.
      - 
      - 
      - ``reva-area.rst``
+   * - A17
+     - ``610d60a``, spare cells
+     - Final
+     - +0.310
+     - 0
+     - +0.067
+     - 2 (0 after repair)
+     - 0
+     -
+     - ``reva-spares.rst``
+   * - S16
+     - A17, ``d091fc7``
+     - Sign-off, stopped after timing: electrical FAIL (SRAM output 27.67 fF)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reva-spares.rst``
+   * - A18
+     - A17 + end macros' read registers in the end zones
+     - Final, not adopted
+     - +0.085
+     - 0
+     - +0.060
+     - 111 (152 after repair)
+     - 0
+     -
+     - ``reva-spares.rst``
+   * - A19
+     - A17 + capacitance repaired to 95% at placement
+     - Final, not adopted
+     - +0.118
+     - 0
+     - +0.058
+     - 9 (22 after repair)
+     - 0
+     -
+     - ``reva-spares.rst``
+   * - A20
+     - A17 + SRAM outputs at 95% in every stage
+     - Final, not adopted
+     - +0.136
+     - 0
+     - +0.055
+     - 15 (25 after repair)
+     - 0
+     -
+     - ``reva-spares.rst``
+   * - A21
+     - A17 + SRAM outputs at 95% after routing
+     - Final
+     - +0.310
+     - 0
+     - +0.067
+     - 2 (0 after repair)
+     - 0
+     -
+     - ``reva-spares.rst``
+   * - S17
+     - A21
+     - Sign-off, stopped after timing: electrical FAIL (same pin)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reva-spares.rst``
+   * - A22
+     - ``1d930bb``, SRAM outputs at 80% after routing
+     - Final
+     - +0.310
+     - 0
+     - +0.067
+     - 2 (0 after repair)
+     - 0
+     -
+     - ``reva-spares.rst``
+   * - S18
+     - A22
+     - Whole sign-off, FAIL (clocks only: 314 ps at tt on 85 pins)
+     -
+     - 0
+     -
+     -
+     - 0
+     -
+     - ``reva-clock-leaves.rst``
+   * - A23 to A28
+     - clock leaf trials
+     - Final, not adopted
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``reva-clock-leaves.rst``
+   * - A29
+     - registers fixed after the tree, leaves on one side
+     - Final
+     - +0.184
+     - 0
+     - +0.060
+     - 0 (2 after repair)
+     - 0
+     -
+     - ``reva-clock-leaves.rst``
+   * - A30
+     - ``7516472``, moved sinks kept in their own tree
+     - Final
+     - +0.140
+     - 0
+     - +0.059
+     - 3 (3 after repair)
+     - 0
+     -
+     - ``reva-clock-leaves.rst``
+   * - F1
+     - ``0efe3f2``, revision A1 on A30
+     - Final (metal fix)
+     - +0.329 (new paths)
+     - 0
+     - +0.169 (new paths)
+     -
+     - 0
+     -
+     - ``reva1-fix.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.
