@@ -166,3 +166,21 @@ slack than in E4 (+0.301 against +1.010 ns at ss in the ECO's own timing), since
 lane 0's outputs run about 2.2 mm with 0.9 ns less budget, as the design review
 expected (R4-3). Why E4 closed the same kind of path with repair of slew alone was
 not found.
+
+E6: revision B on the spares layout
+-----------------------------------
+
+Revision B was made again by the same ECO from layout A30, which carries the spare
+cells and the clock-tree changes of ``reva-clock-leaves.rst``. The ECO's scripts did
+not change. Its logs (commit ``0efe3f2``)::
+
+    check_eco: start 57023 cells, final 56915
+    check_eco: added 350, removed 458, resized 0, moved 275, nets rerouted 666
+    check_eco: added, resized and moved 625 = 1.10% of the start
+    check_eco: registers, macros and the clock network are unchanged
+    timing: func  slow setup   0.140 hold   0.185 | pix_in setup   1.161 hold   0.617 | rep_out setup   0.435 hold   0.489
+    timing: func  fast setup   2.984 hold   0.055 | pix_in setup   3.313 hold   0.154 | rep_out setup   3.060 hold   0.150
+
+The spares count among the start's cells and stay where they are. Revision B keeps
+revision A's function, with ``STATUS`` bit 3 reading 0, and its equivalence is
+proved with the unchanged RTL (run S22 in ``reva-signoff.rst``).
