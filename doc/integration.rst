@@ -192,11 +192,12 @@ Power
 
 The grid is met4 straps over the cells and met5 straps across the die, fed at both
 ends. With each supply held ideal at its met5 pins and each SRAM drawing 5 mW, the
-static drop is 0.60% on VPWR and 0.55% on VGND (run S14), against the 3% per rail
-that the requirements give. The drops of the levels add, so the top level may use
-the rest of the 3%, 2.40% and 2.45%, between its supplies and the block's pins.
-The power figure is 218.5 mW at typical with the bench's sustained workload (run
-S14), of which the 13 SRAMs take 120 mW by their typical view.
+static drop is 0.61% on VPWR and 0.56% on VGND (run S21, and the same in revisions
+B and A1), against the 3% per rail that the requirements give. The drops of the
+levels add, so the top level may use the rest of the 3%, 2.39% and 2.44%, between
+its supplies and the block's pins. The power figure is 221.1 mW at typical with the
+bench's sustained workload (run S21), of which the 13 SRAMs take 120 mW by their
+typical view.
 
 Estimates
 ---------

@@ -601,6 +601,66 @@ without fill, taps and decap cells.
      - 0
      -
      - ``reva1-fix.rst``
+   * - S19
+     - A29, ``--only clocks,electrical,slack``
+     - Partial sign-off, PASS
+     -
+     - 0
+     -
+     -
+     -
+     -
+     - ``reva-clock-leaves.rst``
+   * - S20
+     - A30, ``--only clocks,electrical,slack,equiv``
+     - Partial sign-off, PASS
+     -
+     - 0
+     -
+     -
+     -
+     -
+     - ``reva-clock-leaves.rst``
+   * - S21
+     - ``0efe3f2`` (A30, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     - 3 (3 after repair)
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
+   * - E6
+     - ``0efe3f2``, revision B on A30
+     - Final (ECO), 1.10% of cells changed
+     - +0.140
+     - 0
+     - +0.055
+     -
+     - 0
+     -
+     - ``revb-eco.rst``
+   * - S22
+     - ``0efe3f2``, revision B (E6, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.074
+     -
+     - 0
+     - 626,034
+     - ``reva-signoff.rst``
+   * - S23
+     - ``0efe3f2``, revision A1 (F1, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     -
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

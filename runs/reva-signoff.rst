@@ -354,3 +354,63 @@ with the RTL, the ECO check, and the hand-off checks.
 TNS is 0 in every mode and corner. Revision B's clock figures come from the same
 frozen tree: its spread at ss reads 0.405 ns in the clock report against 0.311 ns
 in revision A, with the same buffers and clock wires, and was not traced further.
+
+Release 1.2: spare cells and revision A1 (S16 to S23)
+-----------------------------------------------------
+
+Runs S16 and S17 signed off layouts A17 and A21 and were stopped after their timing
+checks, when the electrical check failed on one SRAM output (``reva-spares.rst``).
+Run S18, the whole sign-off of A22, failed only the clock slew at tt
+(``reva-clock-leaves.rst``). Runs of ``--only clocks,electrical,slack,equiv`` on A29
+and A30 then passed.
+
+Runs S21 to S23 are one ``make signoff`` in a clean checkout of commit
+``0efe3f2`` (layout A30, ECO E6, fix F1): SIGNOFF PASS for all three revisions
+(A: 29 passed; B: 30 passed; A1: 30 passed), and the project's own checks
+passed: scan shift through all eight chains on each, the four-state reset check of
+the RTL and of the patched RTL, equivalence of the three routed netlists with their
+RTL, the floorplan check (its spare-cell items on A and A1), the ECO check, the
+fix's wire comparison, the two-lane patched bench, and the hand-off checks of all
+three revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S21 (A)
+     - S22 (B)
+     - S23 (A1)
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +0.276 / +2.555 / +3.041
+     - +0.276 / +2.477 / +3.044
+     - +0.276 / +2.553 / +3.040
+   * - Setup slack, shift, ss / tt / ff (ns)
+     - +16.684 / +18.010 / +18.496
+     - +16.696 / +18.016 / +18.499
+     - +16.682 / +18.008 / +18.495
+   * - Hold slack, func and shift, ss / tt / ff (ns)
+     - +0.222 / +0.120 / +0.076
+     - +0.221 / +0.120 / +0.074
+     - +0.220 / +0.120 / +0.076
+   * - Clock skew within ``pix_clk`` (ns), port skew at ss (ns), pin slew at tt (ps)
+     - 0.312, 0.170, 114
+     - 0.382, 0.250, 117
+     - 0.309, 0.168, 114
+   * - IR drop VPWR / VGND (% of 1.8 V), power (mW)
+     - 0.612 / 0.562, 221.1
+     - 0.612 / 0.562, 221.0
+     - 0.612 / 0.562, 221.2
+   * - Placed cells, cell area (um2)
+     - 57,010, 626,774
+     - 56,902, 626,034
+     - 57,010, 626,774
+   * - Router violations, KLayout DRC, LVS, antenna nets
+     - 0, 0, clean, 0
+     - 0, 0, clean, 0
+     - 0, 0, clean, 0
+   * - ECO or fix figures
+     -
+     - 350 added, 458 removed, 0 resized, 275 moved, 1.10%
+     - frozen 8 of 8; 0 added, 0 removed, 0 resized, 0 moved
+
+TNS is 0 in every mode and corner of every revision.
