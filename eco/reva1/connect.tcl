@@ -39,11 +39,13 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nearest group with a free cell of each kind asked for, optionally within one band
-proc nearest_group {x y kinds {band *}} {
+# Nearest group with a free cell of each kind asked for, optionally within one band, apart from some groups, and with
+# a free repeater
+proc nearest_group {x y kinds {band *} {apart {}} {with_repeater 0}} {
   set best ""
   dict for {group record} $::groups {
-    if {![string match spare_${band}_* $group]} continue
+    if {![string match spare_${band}_* $group] || $group in $apart} continue
+    if {$with_repeater && [repeater_kind $group] eq ""} continue
     set free 1
     foreach kind $kinds {
       if {![dict exists $record cells $kind] || [dict get $record cells $kind] in $::used} {
@@ -427,28 +429,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 lassign [center $read_flop] read_x read_y
 set read_group [nearest_group $read_x $read_y {or2_0 nand2_0 nor2_0 inv_0}]
 lassign [center [[$status_write_n getFirstOutput] getInst]] decode_x decode_y
-set clear_group ""
-set kinds {flop_0 mux2_0 nor2_0}
-foreach _ {1} {
-  dict for {group record} $groups {
-    if {$group eq $read_group} continue
-    set free 1
-    foreach kind $kinds {
-      if {[dict get $record cells $kind] in $used} {
-        set free 0
-      }
-    }
-    if {!$free || [repeater_kind $group] eq ""} continue
-    set gap [distance $decode_x $decode_y [dict get $record x] [dict get $record y]]
-    if {$clear_group eq "" || $gap < $clear_gap} {
-      set clear_group $group
-      set clear_gap $gap
-    }
-  }
-}
-if {$clear_group eq ""} {
-  error "fix: no group for the clear register"
-}
+set clear_group [nearest_group $decode_x $decode_y {flop_0 mux2_0 nor2_0} * [list $read_group] 1]
 set clear_and [take_near and2 "strobe 0 and data bit 3" [list $strobe0 $write_data3]]
 attach $clear_and A [tap $strobe0 $clear_and]
 attach $clear_and B [tap $write_data3 $clear_and]
