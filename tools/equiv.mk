@@ -3,6 +3,7 @@
 # its inputs one level below.
 EQUIV_NETLIST ?= $(BUILD)/final/sbr.v
 EQUIV_DIR ?= $(or $(realpath build),$(abspath build))/sbr/equiv
+EQUIV_DEFINES ?=
 EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 empty :=
@@ -12,7 +13,7 @@ space := $(empty) $(empty)
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top sbr $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top sbr $(EQUIV_DEFINES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	python3 scripts/strip_scan_out.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages

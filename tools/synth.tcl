@@ -29,10 +29,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {pix_rst_n cfg_rst_n}
 
-# Lane count and module borders, when make asks for them through the environment
+# Lane count, speed grade and module borders, when make asks for them through the environment
 set defines {}
 if {[info exists ::env(SBR_LANES)]} {
   lappend defines -define SBR_LANES=$::env(SBR_LANES)
+}
+if {[info exists ::env(SBR_GRADE)]} {
+  lappend defines -define SBR_GRADE=$::env(SBR_GRADE)
 }
 if {[info exists ::env(SBR_KEEP_MODULES)]} {
   set_keep_hierarchy -all
@@ -41,10 +44,23 @@ if {[info exists ::env(SBR_KEEP_MODULES)]} {
 read_rtl -top sbr {*}$defines {*}$sources
 link_design sbr
 
-# The SDC sources the sign-off helper for port budgets
-read_sdc -read_dir /opt/signoff constraints/sbr_func.sdc
+# The SDC sources the sign-off helper for port budgets. The 125 MHz grade names its own functional SDC.
+set sdc constraints/sbr_func.sdc
+if {[info exists ::env(SBR_SDC)]} {
+  set sdc $::env(SBR_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+# Setup margin for the layout's wires and skew, asked for by the 125 MHz grade, on top of the SDC's uncertainty
+if {[info exists ::env(SBR_SYNTH_MARGIN)]} {
+  set_clock_uncertainty -setup [expr {0.3 + $::env(SBR_SYNTH_MARGIN)}] [all_clocks]
+}
+
+set effort {}
+if {[info exists ::env(SBR_SYNTH_EFFORT)]} {
+  set effort [list -effort $::env(SBR_SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 write_netlist $out/sbr.v
