@@ -32,15 +32,19 @@ include tools/bench_l2.mk
 # The flat run at four lanes feeds the layout. The others count cells by unit (every module kept) and at two lanes,
 # with the settings that they pass to the synthesis script.
 L2_BUILD := build/sbr_l2
-SYNTH_RUNS := $(BUILD)/synth $(BUILD)/units $(L2_BUILD)/synth $(L2_BUILD)/units
+G125_BUILD := build/sbr_125
+SYNTH_RUNS := $(BUILD)/synth $(BUILD)/units $(L2_BUILD)/synth $(L2_BUILD)/units $(G125_BUILD)/synth
 
 SYNTH_SETTINGS :=
+SYNTH_SDC := constraints/sbr_func.sdc
+$(CURDIR)/$(G125_BUILD)/synth/%: SYNTH_SDC := constraints/sbr_125_func.sdc
+$(CURDIR)/$(G125_BUILD)/synth/sbr.v: SYNTH_SETTINGS := SBR_GRADE=125 SBR_SDC=constraints/sbr_125_func.sdc SBR_SYNTH_MARGIN=1.0
 $(CURDIR)/$(BUILD)/units/sbr.v: SYNTH_SETTINGS := SBR_KEEP_MODULES=1
 $(CURDIR)/$(L2_BUILD)/synth/sbr.v: SYNTH_SETTINGS := SBR_LANES=2
 $(CURDIR)/$(L2_BUILD)/units/sbr.v: SYNTH_SETTINGS := SBR_LANES=2 SBR_KEEP_MODULES=1
 
 $(SYNTH_RUNS:%=$(CURDIR)/%/inputs.sha): FORCE
-	@$(STAMP) $@ $(RTL) constraints/sbr_func.sdc $(SYNTH_SCRIPT) design.json
+	@$(STAMP) $@ <(echo "$(SYNTH_SETTINGS)") $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) design.json
 
 $(SYNTH_RUNS:%=$(CURDIR)/%/sbr.v): $(CURDIR)/%/sbr.v: $(CURDIR)/%/inputs.sha
 	$(SYNTH_SETTINGS) $(SYNTH) $(SYNTH_SCRIPT) $* $(THREADS) $(RTL) > $*/synth.log 2>&1 || (tail -30 $*/synth.log; exit 1)
@@ -53,8 +57,52 @@ synth-l2: $(CURDIR)/$(L2_BUILD)/synth/sbr.v
 
 synth-l2-units: $(CURDIR)/$(L2_BUILD)/units/sbr.v
 
+synth-125: $(CURDIR)/$(G125_BUILD)/synth/sbr.v
+
 # Layout stages
 include flow/flow.mk
+
+# Speed grade at 125 MHz: the same stages in a folder of its own, with its own functional SDC
+G125_STAGES := floorplan power_grid placement clock_tree global_route detail_route layout
+G125_MAKE = $(MAKE) SBR_BUILD=$(CURDIR)/$(G125_BUILD) SBR_NETLIST=$(CURDIR)/$(G125_BUILD)/synth/sbr.v SBR_GRADE=125 \
+  SBR_FUNC_SDC=$(CURDIR)/constraints/sbr_125_func.sdc
+.PHONY: $(G125_STAGES:%=%-125) early-125 check-floorplan-125 check-flow-125 clock-report-125 equiv-125 scan-sim-125 \
+  xprop-125 path-bins-125
+$(G125_STAGES:%=%-125): %-125:
+	$(G125_MAKE) $*
+
+# Checks of the grade, the same as revision A's on the grade's own folder
+early-125: placement-125
+	signoff run signoff/sbr_125.toml --early $(G125_BUILD)/place/sbr.def --out build/signoff/sbr_125.early
+
+check-floorplan-125: placement-125
+	python3 scripts/check_floorplan.py $(G125_BUILD)/place/sbr.def $(G125_BUILD)/place/scan_chains.txt --revision 125
+
+check-flow-125: layout-125
+	python3 scripts/check_flow.py $(G125_BUILD) --key flow-125
+
+clock-report-125: layout-125
+	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(G125_BUILD) SBR_GRADE=125 $(PNR_RUN) flow/clock_report.tcl 2>&1 \
+	  | grep '^clock report' | tee $(G125_BUILD)/final/clock_report.txt
+	@grep -qx 'clock report: 4 passed, 0 failed' $(G125_BUILD)/final/clock_report.txt
+
+equiv-125: layout-125
+	$(MAKE) equiv BUILD=$(G125_BUILD) EQUIV_NETLIST=$(G125_BUILD)/final/sbr.v EQUIV_DEFINES=-DSBR_GRADE=125 \
+	  EQUIV_DIR=$(or $(realpath build),$(abspath build))/sbr_125/equiv
+
+scan-sim-125: layout-125
+	$(MAKE) scan-sim SCAN_NETLIST=$(G125_BUILD)/final/sbr.v SCAN_CHAINS=$(G125_BUILD)/place/scan_chains.txt \
+	  SCAN_SIM_DIR=$(G125_BUILD)/scan_sim
+
+xprop-125:
+	$(MAKE) xprop BUILD=$(G125_BUILD) XPROP_DEFINES=-DSBR_GRADE=125
+
+# Setup endpoints of a stage binned by clock crossing, port, unit and pipeline stage (BINS_STAGE, default final)
+path-bins-125: layout-125
+	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(G125_BUILD) SBR_GRADE=125 BINS_STAGE=$(or $(BINS_STAGE),final) \
+	  $(PNR_RUN) flow/path_bins.tcl > $(G125_BUILD)/$(or $(BINS_STAGE),final)/path_bins.log 2>&1 \
+	  || { tail -5 $(G125_BUILD)/$(or $(BINS_STAGE),final)/path_bins.log; exit 1; }
+	@cat $(G125_BUILD)/$(or $(BINS_STAGE),final)/path_bins.txt
 
 # Scan shift simulation of the final netlist
 include tools/scan_sim.mk

@@ -130,7 +130,7 @@ for {set long 0} {$long <= 15} {incr long} {
     set predicted [lmap gap $gaps long_step [lindex $steps 0] short_step [lindex $steps 1] {
       expr {$gap - $long * $long_step - $short * $short_step}
     }]
-    set cost [expr {[worst_gap $predicted] + 0.001 * ($long + $short)}]
+    set cost [expr {[gap_cost $predicted] + 0.001 * ($long + $short)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $long $short]
     }
@@ -223,7 +223,10 @@ proc split_leaves {} {
         }
       }
       if {$best eq ""} {
-        error "cts: no leaf on the $far side for [[$iterm getInst] getName]"
+        set driver [[[$net getFirstOutput] getInst] getBBox]
+        error [format "cts: no leaf on the %s side for %s at (%.1f, %.1f), whose leaf %s is driven from (%.1f, %.1f)" \
+          $far [[$iterm getInst] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [$net getName] \
+          [expr {[$driver xMin] / 1000.0}] [expr {[$driver yMin] / 1000.0}]]
       }
       $iterm disconnect
       $iterm connect $best

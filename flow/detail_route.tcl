@@ -60,12 +60,12 @@ if {![llength $chain]} {
 
 # Cells are taken out shortest first, and a longer cut is kept only where it narrows the worst gap by 20 ps or more.
 set chain [lsort -real -index {2 0} $chain]
-set best [list [worst_gap $gaps] 0]
+set best [list [gap_cost $gaps] 0]
 set predicted $gaps
 foreach cell $chain count [lsearch -all $chain *] {
   set predicted [lmap gap $predicted delay [lindex $cell 2] { expr {$gap + $delay} }]
-  if {[worst_gap $predicted] + 0.02 < [lindex $best 0]} {
-    set best [list [worst_gap $predicted] [expr {$count + 1}]]
+  if {[gap_cost $predicted] + 0.02 < [lindex $best 0]} {
+    set best [list [gap_cost $predicted] [expr {$count + 1}]]
   }
 }
 set removed [lrange $chain 0 [expr {[lindex $best 1] - 1}]]

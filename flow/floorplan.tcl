@@ -453,6 +453,55 @@ foreach lane {0 1 2 3} {x0 x1} $zone_edges {
   add_region output_lane$lane $x0 $zone_y0 $x1 $zone_y1 [dict get $output_registers $lane]
 }
 
+# Reset synchronizers of the 125 MHz grade
+# The reset pins share the pixel input budget, and at 8.0 ns the recovery check at pix_rst_n's synchronizer had no
+# margin left for the wire to wherever the placer put it (-0.32 ns in the grade's first layout, 1.9 mm from its pin).
+# Both synchronizers are held beside their pins on the west edge, and their outputs are timed from there like any
+# other register's.
+if {$grade == 125} {
+  set sync_cells {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && [regexp {^u_(pix|cfg)_reset_sync[./]} [$inst getName]]} {
+      lappend sync_cells $inst
+    }
+  }
+  if {[llength $sync_cells] != 4} {
+    error "expected the 4 registers of the two reset synchronizers, found [llength $sync_cells]"
+  }
+  set reset_pins_y [lmap name {pix_rst_n cfg_rst_n} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}
+  }]
+  set sync_y0 [expr {[tcl::mathfunc::min {*}$reset_pins_y] - 10}]
+  set sync_y1 [expr {[tcl::mathfunc::max {*}$reset_pins_y] + 10}]
+  add_region reset_sync $core_x0 $sync_y0 [expr {$core_x0 + 20}] $sync_y1 $sync_cells
+}
+
+# Lane anchors of the 125 MHz grade
+# The grade's netlist, synthesized with a margin for the wires, placed lane 3's merge stages in lane zone 2 among
+# lane 2's cells, 1.2 mm from its output registers, and 119 of its paths then missed by up to 0.61 ns on detoured
+# wires. Each lane's stage-1 registers are held in the centre strip above its own lane zone during global placement,
+# so that each lane runs as one column from there down to its output registers. Lane 0's anchor starts 30 um in,
+# clear of the reset synchronizers' region at the west edge.
+if {$grade == 125} {
+  foreach lane {0 1 2 3} {x0 x1} $zone_edges {
+    set anchor_cells {}
+    set pattern [format {^gen_lane\\?\[%d\\?\][./]u_lane[./](long|short)_s1} $lane]
+    foreach inst [$block getInsts] {
+      if {[is_register $inst] && [regexp $pattern [$inst getName]]} {
+        lappend anchor_cells $inst
+      }
+    }
+    if {[llength $anchor_cells] != 2 * 48} {
+      error "expected 96 stage-1 registers in lane $lane, found [llength $anchor_cells]"
+    }
+    set middle [expr {($x0 + $x1) / 2}]
+    set anchor_x0 [expr {max($core_x0 + 30, $middle - 100)}]
+    set anchor_x1 [expr {min($core_x1, $middle + 100)}]
+    add_region anchor_lane$lane $anchor_x0 [expr {$centre_y - 30}] $anchor_x1 [expr {$centre_y + 30}] $anchor_cells
+  }
+}
+
 # Summary
 set free_area [expr {$core_width * $core_height - $fixed_area}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" $die_x1 $die_y1 $core_width $core_height $core_x0 $core_y0]

@@ -6,15 +6,17 @@
 SBR_ROOT ?= $(CURDIR)
 SBR_BUILD ?= $(SBR_ROOT)/build/sbr
 SBR_NETLIST ?= $(SBR_BUILD)/synth/sbr.v
+SBR_GRADE ?= 110
+SBR_FUNC_SDC ?= $(SBR_ROOT)/constraints/sbr_func.sdc
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 LAYOUT_VIEWS := $(SBR_BUILD)/views/$(SRAM).lef $(SBR_BUILD)/views/$(SRAM).lib
-LAYOUT_COMMON := $(SBR_ROOT)/flow/setup.tcl $(SBR_ROOT)/constraints/sbr_func.sdc $(LAYOUT_VIEWS) $(wildcard $(PNR_HOOKS))
+LAYOUT_COMMON := $(SBR_ROOT)/flow/setup.tcl $(SBR_FUNC_SDC) $(LAYOUT_VIEWS) $(wildcard $(PNR_HOOKS))
 
-export SBR_BUILD SBR_NETLIST PNR_HOOKS
+export SBR_BUILD SBR_NETLIST SBR_GRADE PNR_HOOKS
 
 .PHONY: floorplan power_grid placement clock_tree global_route detail_route layout layout_image FORCE
 

@@ -60,12 +60,20 @@ proc load_stage {stage} {
   read_db $::build/$stage/$::design.odb
 }
 
+# Speed grade
+# Revisions A, B and A1 run at 110 MHz. The 125 MHz grade is its own layout, with its own functional SDC.
+set grade 110
+if {[info exists ::env(SBR_GRADE)]} {
+  set grade $::env(SBR_GRADE)
+}
+set func_sdc [dict get {110 constraints/sbr_func.sdc 125 constraints/sbr_125_func.sdc} $grade]
+
 # Constraints
 # The flow times the functional mode with scan_en and scan_mode free, so that shift paths also get hold repair. The shift
 # mode differs only in its clock period and port budgets. Both ports are held constant in every mode, so their own
 # setup paths (into every scan mux and clock gate) are left out of repair here.
 proc read_constraints {} {
-  read_sdc $::root/constraints/sbr_func.sdc
+  read_sdc $::root/$::func_sdc
   unset_case_analysis [get_ports {scan_en scan_mode}]
   # Sign-off's extraction reads the slew at the end of a long wire about a quarter higher than the flow's: a 2.2 mm
   # output wire in the corridor gave 1.34 ns here and 1.66 ns at sign-off. The flow repairs to 1.2 ns, a fifth under
@@ -89,6 +97,15 @@ proc arrival_gaps {{pixel_means {}}} {
 }
 proc worst_gap {gaps} {
   tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+# The root delay is chosen by this cost. The 125 MHz grade also holds cfg_clk's mean arrival at or before that of
+# pix_clk at both corners, because its tightest paths between the clocks are the commands from cfg_clk to pix_clk.
+proc gap_cost {gaps} {
+  set cost [worst_gap $gaps]
+  if {$::grade == 125 && [tcl::mathfunc::min {*}$gaps] < 0} {
+    set cost [expr {$cost + 1.0}]
+  }
+  return $cost
 }
 proc remove_delay_cell {name} {
   set block [ord::get_db_block]

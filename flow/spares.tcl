@@ -83,7 +83,10 @@ if {$corridor_top == $core_y0} {
 
 # Group sites, {band x y}
 # Evenly spaced along the strips, three up each lane zone above its output registers, one row over the corridor in
-# the south strip, and two in the register block at the middle of each half of its cells.
+# the south strip, and in the register block. At 110 MHz the register block has two groups at the middle of each half
+# of its cells. The 125 MHz grade has one beside each of its read data, status and write decode registers instead,
+# because at 8.0 ns a new status bit read across the die misses the cycle (revision A1's read of bit 3 had +0.33 ns
+# routed at 9.09 ns), so the bit, its read and its clear must sit at the register block.
 set spare_sites {}
 proc spread {band count x0 x1 y} {
   for {set i 0} {$i < $count} {incr i} {
@@ -103,26 +106,42 @@ foreach zone $lane_zones {
   }
   incr lane
 }
-set register_cells {}
-foreach inst [$spare_block getInsts] {
-  if {[string match "u_regs.*" [$inst getName]] && [$inst isPlaced]} {
-    set box [$inst getBBox]
-    lappend register_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc cell_centres {pattern} {
+  set centres {}
+  foreach inst [$::spare_block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
   }
+  return $centres
 }
-if {[llength $register_cells] < 100} {
-  error "spares: only [llength $register_cells] placed register block cells"
-}
-set register_cells [lsort -integer -index 0 $register_cells]
-set half [expr {[llength $register_cells] / 2}]
-foreach part [list [lrange $register_cells 0 [expr {$half - 1}]] [lrange $register_cells $half end]] {
+proc add_centroid_site {band cells} {
   set sum_x 0
   set sum_y 0
-  foreach cell $part {
+  foreach cell $cells {
     incr sum_x [lindex $cell 0]
     incr sum_y [lindex $cell 1]
   }
-  lappend spare_sites [list regs [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+  lappend ::spare_sites [list $band [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+}
+set register_cells [cell_centres u_regs.*]
+if {[llength $register_cells] < 100} {
+  error "spares: only [llength $register_cells] placed register block cells"
+}
+if {$grade == 125} {
+  foreach pattern {u_regs.read_data_* u_regs.u_pixel.status* u_regs.write_address*} {
+    set cells [cell_centres $pattern]
+    if {![llength $cells]} {
+      error "spares: no placed register block cells match $pattern"
+    }
+    add_centroid_site regs $cells
+  }
+} else {
+  set register_cells [lsort -integer -index 0 $register_cells]
+  set half [expr {[llength $register_cells] / 2}]
+  add_centroid_site regs [lrange $register_cells 0 [expr {$half - 1}]]
+  add_centroid_site regs [lrange $register_cells $half end]
 }
 
 # Nets that every spare flop needs

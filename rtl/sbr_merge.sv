@@ -4,7 +4,9 @@
 // looks up the weight w in the active table, and stages 7 and 8 form
 // V + floor(w * (SS - V) / 256) as one sum with an arithmetic shift. Codes 2
 // and 3 enter the blend with their final value as V and a zero difference.
-module sbr_merge (
+module sbr_merge
+  import sbr_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
   input  logic             table_load,
@@ -35,6 +37,7 @@ module sbr_merge (
   logic [3:0][16:0] difference_s5;
 
   logic [7:0]       weight_s6;
+  logic [3:0][7:0]  sample_weight_s6;
   logic [3:0][15:0] base_s6;
   logic [3:0][16:0] difference_s6;
 
@@ -125,11 +128,30 @@ module sbr_merge (
     difference_s6 <= difference_s5;
   end
 
+  // Weight copies of samples 1 to 3
+  // Each weight bit feeds about 170 gates of the four multipliers, which at 8.0 ns left no time for its buffer tree
+  // across a lane spread over the centre strip. Each sample then gets a register of its own.
+  if (SAMPLE_COPIES) begin : gen_weight_copies
+    logic [3:1][7:0] weight_copy_s6;
+
+    always_ff @(posedge clk) begin
+      for (int k = 1; k < 4; k++) begin
+        weight_copy_s6[k] <= active_weight[level_s5];
+      end
+    end
+
+    assign sample_weight_s6 = {weight_copy_s6, weight_s6};
+  end else begin : gen_weight_shared
+    assign sample_weight_s6 = {4{weight_s6}};
+  end
+
   // Stage 7: partial products of the signed difference and the weight's nibbles
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      partial_low_next[k] = $signed({{4{difference_s6[k][16]}}, difference_s6[k]}) * $signed({17'd0, weight_s6[3:0]});
-      partial_high_next[k] = $signed({{4{difference_s6[k][16]}}, difference_s6[k]}) * $signed({17'd0, weight_s6[7:4]});
+      partial_low_next[k] = $signed({{4{difference_s6[k][16]}}, difference_s6[k]})
+                          * $signed({17'd0, sample_weight_s6[k][3:0]});
+      partial_high_next[k] = $signed({{4{difference_s6[k][16]}}, difference_s6[k]})
+                           * $signed({17'd0, sample_weight_s6[k][7:4]});
     end
   end
 

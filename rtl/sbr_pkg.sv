@@ -5,9 +5,18 @@
 `define SBR_LANES 4
 `endif
 
+// Speed grade in MHz, 110 unless the build defines SBR_GRADE (125 is the only other grade)
+`ifndef SBR_GRADE
+`define SBR_GRADE 110
+`endif
+
 package sbr_pkg;
 
   parameter int LANES = `SBR_LANES;
+  parameter int GRADE = `SBR_GRADE;
+
+  // The 125 MHz grade gives each sample of a lane its own copy of the registers that feed all four of its multipliers
+  parameter bit SAMPLE_COPIES = GRADE == 125;
 
   parameter int SAMPLE_BITS = 12;
   parameter int OUT_BITS = 16;

@@ -3,7 +3,9 @@
 // two halves of the 12 by 16 bit product S * EXPOSURE_RATIO. Stage 3 keeps the
 // larger of estimate and reading for a clipped sample, and adds the halves into
 // the scaled short sample, saturated to 16 bits.
-module sbr_reconstruct (
+module sbr_reconstruct
+  import sbr_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
   input  logic             setting_load,
@@ -17,6 +19,7 @@ module sbr_reconstruct (
 );
 
   logic [15:0] ratio;
+  logic [3:0][15:0] sample_ratio;
 
   logic [3:0][11:0]        long_s2;
   logic [3:0][13:0]        estimate_next;
@@ -39,12 +42,31 @@ module sbr_reconstruct (
     end
   end
 
+  // Ratio copies of samples 1 to 3, for the same reason as the merge's weight copies
+  if (SAMPLE_COPIES) begin : gen_ratio_copies
+    logic [3:1][15:0] ratio_copy;
+
+    always_ff @(posedge clk) begin
+      for (int k = 1; k < 4; k++) begin
+        if (rst) begin
+          ratio_copy[k] <= 16'h1000;
+        end else if (setting_load) begin
+          ratio_copy[k] <= set_ratio;
+        end
+      end
+    end
+
+    assign sample_ratio = {ratio_copy, ratio};
+  end else begin : gen_ratio_shared
+    assign sample_ratio = {4{ratio}};
+  end
+
   // Stage 2: estimates and partial products
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       estimate_next[k] = {2'b00, long_s1[(k + 1) % 4]} + {2'b00, long_s1[(k + 3) % 4]} - {2'b00, long_s1[(k + 2) % 4]};
-      product_high_next[k] = {8'd0, short_s1[k]} * {12'd0, ratio[15:8]};
-      product_low_next[k] = {8'd0, short_s1[k]} * {12'd0, ratio[7:0]};
+      product_high_next[k] = {8'd0, short_s1[k]} * {12'd0, sample_ratio[k][15:8]};
+      product_low_next[k] = {8'd0, short_s1[k]} * {12'd0, sample_ratio[k][7:0]};
     end
   end
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Hold a placed or routed DEF of sbr to the floorplan and scan targets.
 
-Usage: check_floorplan.py DEF CHAINS --revision a|a1|b [--pending signoff/pending]
+Usage: check_floorplan.py DEF CHAINS --revision a|a1|b|125 [--pending signoff/pending]
 
-Each target is an item. A failing item listed in the pending file under
-'floorplan-ITEM' is reported as open; any other failure makes the exit code 1.
+Revision 125 is the 125 MHz grade, which has revision A's floorplan and pins and
+its own register block groups of spares. Each target is an item. A failing item
+listed in the pending file under 'floorplan-ITEM' (for the grade
+'floorplan-125-ITEM') is reported as open; any other failure makes the exit code 1.
 """
 import argparse
 import math
@@ -23,7 +25,7 @@ PIXEL_OUT_BITS = 68
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("chains")
-parser.add_argument("--revision", choices=["a", "a1", "b"], required=True)
+parser.add_argument("--revision", choices=["a", "a1", "b", "125"], required=True)
 parser.add_argument("--pending", default="signoff/pending")
 parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"))
 args = parser.parse_args()
@@ -154,7 +156,7 @@ outputs = bus("rep_out_data", LANES * PIXEL_OUT_BITS)
 output_order = outputs[:2 * PIXEL_OUT_BITS] + ["rep_out_valid", "rep_out_sof", "rep_out_sor"] + outputs[2 * PIXEL_OUT_BITS:]
 output_x = [pins[name][0] for name in output_order]
 third = die_width / 3
-if args.revision in ("a", "a1"):
+if args.revision in ("a", "a1", "125"):
     span_ok = max(output_x) <= die[0] + third
     span = "west third"
 else:
@@ -166,6 +168,17 @@ item("output_pins_order", ordered(output_order), "lane 0 at the west end")
 
 west = [name for name in pins if re.match(r"(s_axi_|scan_|pix_clk|cfg_clk|pix_rst_n|cfg_rst_n)", name)]
 item("west_pins", len(west) > 0 and all(side(pins[name]) == "west" for name in west), f"{len(west)} pins")
+
+# Reset synchronizers of the 125 MHz grade, held beside their pins for the recovery check
+if args.revision == "125":
+    syncs = []
+    for name, (master, status, location, orientation) in components.items():
+        found = re.match(r"u_(pix|cfg)_reset_sync[./]", name.replace("\\", ""))
+        if found and location and re.search(r"__(df|sdf)\w*_\d+$", master):
+            pin = pins[f"{found.group(1)}_rst_n"]
+            syncs.append(abs(location[0] - pin[0]) + abs(location[1] - pin[1]))
+    item("reset_sync_beside_pins", len(syncs) == 4 and max(syncs) <= 50.0,
+         f"{len(syncs)} registers, farthest {max(syncs, default=math.inf):.1f} um from its pin")
 
 # Utilization: cell area over the core less macros and hard blockages
 sizes = {}
@@ -222,9 +235,11 @@ unlisted = [name for name, master in flops.items() if re.search(r"__se?df", mast
 item("scan_flops", not plain and not unlisted and len(listed) == len(flops),
      f"{len(flops)} flops, {len(plain)} plain, {len(unlisted)} not in a chain, {len(listed)} listed")
 
-# Spare cell groups, placed from revision A on and kept through its metal fixes
-if args.revision in ("a", "a1"):
-    spare_plan = {"input": 8, "centre": 12, "south": 8, "lane0": 3, "lane1": 3, "lane2": 3, "lane3": 3, "regs": 2}
+# Spare cell groups, placed from revision A on and kept through its metal fixes, and on the 125 MHz grade, which has
+# a group beside each of its read data, status and write decode registers
+if args.revision in ("a", "a1", "125"):
+    spare_plan = {"input": 8, "centre": 12, "south": 8, "lane0": 3, "lane1": 3, "lane2": 3, "lane3": 3,
+                  "regs": 3 if args.revision == "125" else 2}
     spare_masters = {"nand2_0": "nand2_1", "nand2_1": "nand2_1", "nor2_0": "nor2_1", "nor2_1": "nor2_1",
                      "and2_0": "and2_1", "or2_0": "or2_1", "xor2_0": "xor2_1", "inv_0": "inv_2", "inv_1": "inv_2",
                      "mux2_0": "mux2_1", "buf_0": "buf_4", "delay_0": "dlygate4sd3_1", "flop_0": "sdfxtp_1",
@@ -340,7 +355,7 @@ if args.revision in ("a", "a1"):
          f" through buffers, inverters and clock gates (up to {depth} stages)" +
          (f" ({misclocked[0]})" if misclocked else "") + (f" ({off_chain[0]})" if off_chain else ""))
 else:
-    print("spare cell items not run: their targets are set for revision A and its metal fixes")
+    print("spare cell items not run: their targets are set for revision A, its metal fixes and the 125 MHz grade")
 
 # Verdict
 pending = {}
@@ -352,7 +367,7 @@ if os.path.exists(args.pending):
 failed = 0
 opened = 0
 for name, passed, figure in results:
-    key = f"floorplan-{name}"
+    key = f"floorplan-125-{name}" if args.revision == "125" else f"floorplan-{name}"
     if passed:
         state = "PASS"
     elif key in pending:

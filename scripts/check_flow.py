@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Gate of the layout flow in CI: router DRC, antennas, unrouted nets and slack of the final stage.
 
-Usage: check_flow.py BUILD [--pending signoff/pending]
+Usage: check_flow.py BUILD [--key flow] [--pending signoff/pending]
 
-A failing item listed in the pending file under 'flow-ITEM' is reported as open;
-any other failure, or a report that is missing or cannot be read, exits 1.
+A failing item listed in the pending file under 'KEY-ITEM' is reported as open
+(KEY is flow for revision A and flow-125 for the 125 MHz grade); any other
+failure, or a report that is missing or cannot be read, exits 1.
 """
 import argparse
 import os
@@ -13,6 +14,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("build")
+parser.add_argument("--key", default="flow")
 parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 
@@ -73,7 +75,7 @@ if os.path.exists(args.pending):
 failed = 0
 opened = 0
 for name, passed, figure in results:
-    state = "PASS" if passed else ("OPEN" if f"flow-{name}" in pending else "FAIL")
+    state = "PASS" if passed else ("OPEN" if f"{args.key}-{name}" in pending else "FAIL")
     failed += state == "FAIL"
     opened += state == "OPEN"
     print(f"{state:5} {name:12} {figure}")
