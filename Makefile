@@ -10,8 +10,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 STAMP := scripts/stamp.sh
 comma := ,
 
-.PHONY: all cases model-test bench bench-l2 synth synth-units synth-l2 synth-l2-units signoff ci early check-floorplan check-flow \
-  clock-report hold-classes picture congestion-map FORCE
+.PHONY: all cases model-test bench bench-l2 synth synth-units synth-l2 synth-l2-units signoff signoff-layouts signoff-layout-125 signoff-reva signoff-revb signoff-reva1 signoff-125 ci ci-revisions ci-125 early check-floorplan check-flow \
+  clock-report hold-classes picture congestion-map grade-sdc check-grade-sdc FORCE
 
 all: layout
 
@@ -59,12 +59,21 @@ synth-l2-units: $(CURDIR)/$(L2_BUILD)/units/sbr.v
 
 synth-125: $(CURDIR)/$(G125_BUILD)/synth/sbr.v
 
+# The grade's functional SDC is revision A's with the periods of design_125.json, written by a script and checked in CI
+grade-sdc:
+	python3 scripts/grade_sdc.py constraints/sbr_func.sdc design_125.json constraints/sbr_125_func.sdc --grade 125
+
+check-grade-sdc:
+	python3 scripts/grade_sdc.py constraints/sbr_func.sdc design_125.json constraints/sbr_125_func.sdc --grade 125 --check
+
 # Layout stages
 include flow/flow.mk
 
 # Speed grade at 125 MHz: the same stages in a folder of its own, with its own functional SDC
+# Its layout runs at seven threads, so that it fits beside revision A's eight on the machine's 15 cores.
+G125_THREADS ?= 7
 G125_STAGES := floorplan power_grid placement clock_tree global_route detail_route layout
-G125_MAKE = $(MAKE) SBR_BUILD=$(CURDIR)/$(G125_BUILD) SBR_NETLIST=$(CURDIR)/$(G125_BUILD)/synth/sbr.v SBR_GRADE=125 \
+G125_MAKE = $(MAKE) THREADS=$(G125_THREADS) SBR_BUILD=$(CURDIR)/$(G125_BUILD) SBR_NETLIST=$(CURDIR)/$(G125_BUILD)/synth/sbr.v SBR_GRADE=125 \
   SBR_FUNC_SDC=$(CURDIR)/constraints/sbr_125_func.sdc
 .PHONY: $(G125_STAGES:%=%-125) early-125 check-floorplan-125 check-flow-125 clock-report-125 equiv-125 scan-sim-125 \
   xprop-125 path-bins-125
@@ -146,41 +155,77 @@ early: $(SBR_BUILD)/place/sbr.odb
 	signoff run signoff/sbr.toml --early $(BUILD)/place/sbr.def --out build/signoff/sbr.early
 
 # Continuous integration: model, bench at both lane counts, mutants, the flow at full size, its gates and
-# equivalence, revision B's ECO, and revision A1's metal fix with its equivalence and patched bench
-ci:
-	$(MAKE) model-test
-	signoff run signoff/sbr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) bench-l2
-	$(MAKE) layout
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-flow
-	$(MAKE) clock-report
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
-	$(MAKE) xprop
-	$(MAKE) eco
-	$(MAKE) reva1 reva1-floorplan
-	$(MAKE) reva1-equiv
-	$(MAKE) reva1-cases
-	signoff run signoff/sbr_reva1.toml --only lock,design,bench --out build/signoff/ci-reva1
-	$(MAKE) reva1-bench-l2
-	@echo "ci: 17 passed, 0 failed"
+# equivalence, revision B's ECO, and revision A1's metal fix with its equivalence and patched bench; beside them, the
+# 125 MHz grade through detailed routing with its early sign-off, gates and equivalence. Each stream runs its steps one
+# after another, revision A's layout at eight threads and the grade's at seven.
 
-# Full sign-off of revisions A, B and A1, with the project's own checks
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-revisions ci-125
+	@echo "ci: 24 passed, 0 failed"
+
+ci-revisions:
+	$(MAKE) -j1 model-test
+	signoff run signoff/sbr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) -j1 bench-l2
+	$(MAKE) -j1 layout
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 check-flow
+	$(MAKE) -j1 clock-report
+	$(MAKE) -j1 equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
+	$(MAKE) -j1 xprop
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 reva1 reva1-floorplan
+	$(MAKE) -j1 reva1-equiv
+	$(MAKE) -j1 reva1-cases
+	signoff run signoff/sbr_reva1.toml --only lock,design,bench --out build/signoff/ci-reva1
+	$(MAKE) -j1 reva1-bench-l2
+	@echo "ci revisions: 17 passed, 0 failed"
+
+ci-125:
+	$(MAKE) -j1 check-grade-sdc
+	$(MAKE) -j1 layout-125
+	$(MAKE) -j1 early-125
+	$(MAKE) -j1 check-floorplan-125
+	$(MAKE) -j1 check-flow-125
+	$(MAKE) -j1 clock-report-125
+	$(MAKE) -j1 equiv-125
+	@echo "ci 125 MHz grade: 7 passed, 0 failed"
+
+# Full sign-off of revisions A, B and A1 and of the 125 MHz grade, with the project's own checks and the hand-off
+# The layouts come first, revision A's chain beside the grade's. The four sign-offs then run side by side, each
+# followed by its own checks, since a sign-off is mostly one thread and the four fit in memory.
 signoff:
-	$(MAKE) layout
+	$(MAKE) -j2 --output-sync=recurse signoff-layouts signoff-layout-125
+	$(MAKE) -j4 --output-sync=recurse signoff-reva signoff-revb signoff-reva1 signoff-125
+	$(MAKE) -j1 handoff
+
+signoff-layouts:
+	$(MAKE) -j1 layout
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 reva1 reva1-synth reva1-cases
+
+signoff-layout-125:
+	$(MAKE) -j1 layout-125
+
+signoff-reva:
 	signoff run signoff/sbr.toml --record --out build/signoff/sbr
-	$(MAKE) check-floorplan check-flow clock-report scan-sim xprop
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
-	$(MAKE) eco
+	$(MAKE) -j1 check-floorplan check-flow clock-report scan-sim xprop
+	$(MAKE) -j1 equiv EQUIV_NETLIST=$(BUILD)/final/sbr.v
+
+signoff-revb:
 	signoff run signoff/sbr_revb.toml --record --out build/signoff/sbr-revb
 	python3 scripts/check_floorplan.py build/sbr_revb/final/sbr.def $(BUILD)/place/scan_chains.txt --revision b
-	$(MAKE) scan-sim SCAN_NETLIST=build/sbr_revb/final/sbr.v SCAN_SIM_DIR=build/sbr_revb/scan_sim
-	$(MAKE) equiv EQUIV_NETLIST=build/sbr_revb/final/sbr.v
-	$(MAKE) reva1 reva1-synth reva1-cases
+	$(MAKE) -j1 scan-sim SCAN_NETLIST=build/sbr_revb/final/sbr.v SCAN_SIM_DIR=build/sbr_revb/scan_sim
+	$(MAKE) -j1 equiv EQUIV_NETLIST=build/sbr_revb/final/sbr.v EQUIV_DIR=$(or $(realpath build),$(abspath build))/sbr_revb/equiv
+
+signoff-reva1:
 	signoff run signoff/sbr_reva1.toml --record --out build/signoff/sbr-reva1
-	$(MAKE) reva1-floorplan reva1-scan-sim reva1-xprop reva1-equiv reva1-bench-l2
-	$(MAKE) handoff
+	$(MAKE) -j1 reva1-floorplan reva1-scan-sim reva1-xprop reva1-equiv reva1-bench-l2
+
+signoff-125:
+	signoff run signoff/sbr_125.toml --record --out build/signoff/sbr-125
+	$(MAKE) -j1 check-grade-sdc check-floorplan-125 check-flow-125 clock-report-125 scan-sim-125 xprop-125 equiv-125
 
 # Hold cells of the clock tree and global route stages by endpoint class
 hold-classes: $(SBR_BUILD)/global_route/sbr.odb

@@ -1,4 +1,4 @@
-# Functional mode of sbr, speed grade at 125 MHz
+# Functional mode of sbr, speed grade at 125 MHz (written by scripts/grade_sdc.py)
 
 # Clocks
 # cfg_clk is divided by two from the source of pix_clk outside the block, with rising edges aligned at the ports, so the two are

@@ -2,12 +2,13 @@
 #
 # The views are taken from a revision's finished layout and never rebuild it, so run the layout (or the ECO) first.
 # Like the layout stages, a revision's views are made again only when the content of one of their inputs changes.
-# In the rules below, % is the revision's folder name (reva, revb or reva1).
+# In the rules below, % is the revision's folder name (reva, revb, reva1, or g125 for the 125 MHz grade).
 
 HANDOFF_DIR ?= $(SBR_ROOT)/build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_REVB_BUILD ?= $(SBR_ROOT)/build/sbr_revb
 HANDOFF_REVA1_BUILD ?= $(SBR_ROOT)/build/sbr_reva1
+HANDOFF_G125_BUILD ?= $(SBR_ROOT)/build/sbr_125
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 STA ?= sta
 
@@ -29,14 +30,22 @@ reva1_letter := A1
 reva1_func_sdc := $(SBR_ROOT)/constraints/sbr_func.sdc
 reva1_shift_sdc := $(SBR_ROOT)/constraints/sbr_shift.sdc
 
+# The 125 MHz grade is revision A's design on a layout of its own. Scan shift runs at the same rate as in revision A.
+g125_layout := $(HANDOFF_G125_BUILD)
+g125_letter := A-125
+g125_func_sdc := $(SBR_ROOT)/constraints/sbr_125_func.sdc
+g125_shift_sdc := $(SBR_ROOT)/constraints/sbr_shift.sdc
+
 HANDOFF_VIEWS := sbr.gds sbr.lef sbr.v sbr_max.spef sbr_min.spef pins.csv interface_slack.txt README.txt \
   $(foreach corner,$(HANDOFF_CORNERS),sbr_$(corner).lib sbr_func_$(corner).sdc sbr_shift_$(corner).sdc)
 
-.PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-revb-absent handoff-reva1-absent
+.PHONY: handoff handoff-reva handoff-revb handoff-reva1 handoff-g125 handoff-revb-absent handoff-reva1-absent \
+  handoff-g125-absent
 
-# Revisions B and A1 join once their final folders exist. Asked for by name, each fails without it.
+# Revisions B and A1 and the grade join once their final folders exist. Asked for by name, each fails without it.
 handoff: handoff-reva $(if $(wildcard $(HANDOFF_REVB_BUILD)/final),handoff-revb,handoff-revb-absent) \
-  $(if $(wildcard $(HANDOFF_REVA1_BUILD)/final),handoff-reva1,handoff-reva1-absent)
+  $(if $(wildcard $(HANDOFF_REVA1_BUILD)/final),handoff-reva1,handoff-reva1-absent) \
+  $(if $(wildcard $(HANDOFF_G125_BUILD)/final),handoff-g125,handoff-g125-absent)
 
 handoff-revb-absent:
 	@echo "handoff: revision B is left out, because $(HANDOFF_REVB_BUILD)/final does not exist"
@@ -44,7 +53,10 @@ handoff-revb-absent:
 handoff-reva1-absent:
 	@echo "handoff: revision A1 is left out, because $(HANDOFF_REVA1_BUILD)/final does not exist"
 
-handoff-reva handoff-revb handoff-reva1: handoff-%: $(HANDOFF_DIR)/work/%/check.txt $(HANDOFF_DIR)/work/%/resolved_sdc.txt
+handoff-g125-absent:
+	@echo "handoff: the 125 MHz grade is left out, because $(HANDOFF_G125_BUILD)/final does not exist"
+
+handoff-reva handoff-revb handoff-reva1 handoff-g125: handoff-%: $(HANDOFF_DIR)/work/%/check.txt $(HANDOFF_DIR)/work/%/resolved_sdc.txt
 	@cat $(HANDOFF_DIR)/work/$*/runtime_*.txt | awk '{ total += $$2 } END { print "handoff revision $($*_letter): sessions " total " s" }'
 
 # Sessions of the hand-off keep to their own thread count

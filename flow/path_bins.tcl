@@ -47,7 +47,7 @@ proc bin_of {path_end} {
 }
 
 # Every setup endpoint within the margin, one path each
-set margin 0.5
+set margin 0.3
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin \
   -sort_by_slack]
 set bins [dict create]
@@ -92,5 +92,23 @@ foreach {from to} {cfg_clk pix_clk pix_clk cfg_clk} {
       [get_full_name [get_property $path_end endpoint]]]
   }
 }
+
+# Recovery and removal of both resets at their synchronizers, and the pixel reset's spread behind its synchronizer
+foreach port {pix_rst_n cfg_rst_n} {
+  foreach side {max min} {
+    set path_end [find_timing_paths -from [get_ports $port] -path_delay $side]
+    if {![llength $path_end]} {
+      error "no path from $port"
+    }
+    puts $channel [format "%-9s %-20s %9.3f  %s -> %s" [dict get {max recovery min removal} $side] $port \
+      [get_property $path_end slack] $port [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+set path_end [find_timing_paths -from [get_pins u_pix_reset_sync.rst*/Q] -path_delay max]
+if {![llength $path_end]} {
+  error "no path from the pixel reset synchronizer"
+}
+puts $channel [format "%-9s %-20s %9.3f  %s -> %s" setup "synchronized reset" [get_property $path_end slack] \
+  [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 close $channel
 puts [exec cat $report]
