@@ -56,9 +56,21 @@ the pixel-side copies of the settings (back to their defaults), a pending
 ``COMMIT``, the sticky status, the counters and the snapshots. ``rep_out_valid``
 is low from the first rising edge of ``pix_clk`` after ``pix_rst_n`` falls until
 the reset has ended, and beats in flight are lost. Registers on ``cfg_clk`` keep
-their values. AXI accesses to the pixel-domain registers (``CONTROL``,
-``STATUS``, ``CLIP_COUNT``, ``MOTION_COUNT``, ``FRAME_COUNT``) complete with
-SLVERR while ``pix_rst_n`` acts, and a write among them has no effect.
+their values.
+
+An AXI access to a pixel-domain register (``CONTROL``, ``STATUS``,
+``CLIP_COUNT``, ``MOTION_COUNT``, ``FRAME_COUNT``) acts on its middle edge, the
+``pix_clk`` edge before the one on which its ``s_axi_bvalid`` or ``s_axi_rvalid``
+rises. A write sets ``COMMIT`` or clears status bits on that edge, and a read
+returns the register as it stood just before it. The response tells whether the
+access acted. It is SLVERR when ``pix_rst_n`` acts on the middle edge (the pin is
+low there, or the edge is release edge 1 or 2), and the access then has no effect.
+Otherwise it is OKAY. A reset asserted after the middle edge does not change the
+response, but it clears the write's effect with the rest of the pixel state. For
+example, a ``COMMIT`` write whose ``pix_rst_n`` falls between its middle edge and
+its ``s_axi_bvalid`` is answered OKAY, and ``COMMIT`` then reads 0 after the
+reset. The same holds for ``SATURATED`` in revision A1, whose clear acts one edge
+later.
 
 A ``cfg_rst_n`` pulse alone returns the configuration registers to their
 defaults and cancels a pending ``COMMIT``. The pixel path keeps the settings that

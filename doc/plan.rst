@@ -442,7 +442,8 @@ needs after tapeout:
      - a flop without reset, about eight gates (the reset goes into D through a
        mux or a NOR), a mux for the read data
    * - A repeater on a long net
-     - a buffer, or two inverters in series, every 900 um or so
+     - a 4x buffer every 600 um at most, or two inverters in series every
+       300 um
    * - A hold delay on a short new path
      - one delay cell
 

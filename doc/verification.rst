@@ -128,19 +128,23 @@ first hunk header was moved seven lines (applied with an offset).
        certainly left and those that may have left, and expects bit 3 only where
        that range decides it (it masks the bit elsewhere). These bounds count
        records, not edges, so they did not change when the clear of bit 3 moved
-       one edge later. New steps in the generator and new model self-checks
+       one edge later. New steps in the generator and new model self-checks,
+       and a script command that starts the testbench's reset edge sweeps
    * - ``bench.patch``
      - A monitor that rebuilds ``SATURATED`` from the ports with the edges of the
        specification and checks bit 3 of every ``STATUS`` read that ends with
        OKAY, in every run. It counts how often a case met each edge and fails a
        case that asks for more. Also ``+cases=FOLDER``, so that the sign-off bench
        can run from the project root on the copy's cases, and bits that a
-       decided read leaves unchecked in its first outcome
+       decided read leaves unchecked in its first outcome. Also the reset edge
+       sweeps (below)
 
 The sign-off bench takes at most twelve runs, so at four lanes the ``SATURATED``
 steps follow revision A's ``status`` case in the same run, and the run list of
 ``eco/reva1/design.json`` keeps revision A's names. At two lanes they make a run
-of their own, ``saturated``, the ninth of ``make reva1-bench-l2``.
+of their own, ``saturated``, the ninth of ``make reva1-bench-l2``. The reset edge
+sweeps follow the ``resets_pix`` case at four lanes and make the tenth two-lane
+run, ``reset_edges``.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +182,63 @@ of their own, ``saturated``, the ninth of ``make reva1-bench-l2``.
        reads on the first ``cfg_clk`` edge after each reset, and a clear on the
        first edge after ``cfg_rst_n``
 
-These runs were made on the present sources, with the clear of bit 3 registered.
+Accesses against ``pix_rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access to a pixel-domain register acts on its middle edge (:doc:`interface`,
+Clocks and resets). We traced this in ``sbr_regs`` and ``sbr_regs_pixel``, and in
+revision A1's patched copies. ``pix_rst`` comes from the synchronizer
+``u_pix_reset_sync`` and feeds both modules. A write's ``commit_request`` and
+``clear_request`` last its execute cycle, and the pixel side takes them only on
+the middle edge, where ``commit_pending`` and ``status`` load under ``rst``. On
+the same edge the ``active`` register loads ``~rst``, and ``write_error`` takes
+``~pix_active`` into ``s_axi_bresp`` on the next ``cfg_clk`` edge. The command and
+the response therefore read the same sample of the synchronized reset, and a write
+answered SLVERR cannot act in any revision. In revision A1, bit 3's clear register
+(no reset) captures the request on the middle edge and clears on the next one. If
+the reset acted on the middle edge, the bit was 0 after it and can only be set on
+the next edge by an event, which wins over the clear, so that write has no
+effect either. A reset that falls after the middle edge resets ``status`` and
+``commit_pending`` at once, while the OKAY already sampled stands.
+
+The testbench checks this itself (``bench.patch``), on the ports, with one
+access a trial and the pixel side reset before each trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - What it checks
+   * - Release
+     - Release edge 1 on a ``cfg_clk`` edge and between two. Each access is taken
+       on one ``cfg_clk`` edge from six ``pix_clk`` edges before release edge 1 to
+       seventeen after it, 12 edges a phase: a read of ``STATUS``, a write of 0xF
+       to ``STATUS`` and a write of 1 to ``COMMIT``. Beats without a start of
+       frame on release edges 1 to 3 set ``NO_SOF`` as early as it can be set.
+       The response must be SLVERR exactly when the middle edge is release edge 2
+       or earlier. A read of ``CONTROL`` or ``STATUS`` after the reset must show
+       that every write answered SLVERR had no effect and every write answered
+       OKAY acted. For a ``STATUS`` write the read on the same edge tells whether
+       ``NO_SOF`` was already set. Each phase must see SLVERR, OKAY and a clear of
+       a set bit
+   * - Fall
+     - A write to ``CONTROL`` and to ``STATUS`` (with ``NO_SOF`` set), with
+       ``pix_rst_n`` falling in each ``pix_clk`` cycle from two before the write's
+       execute cycle to one after it, and not at all. It must be answered SLVERR
+       when the pin fell before the middle edge and OKAY otherwise, and the
+       register must read 0 after the reset in every case but the one without
+       it, where ``COMMIT`` reads 1 and ``STATUS`` 0
+
+The sweeps print one line each, in ``resets_pix`` at four lanes and in
+``reset_edges`` at two lanes, with the same figures::
+
+    reset edges: release edge 1 on a cfg_clk edge, 8 writes SLVERR, 16 OKAY, 7 of those clearing NO_SOF
+    reset edges: release edge 1 between cfg_clk edges, 6 writes SLVERR, 18 OKAY, 7 of those clearing NO_SOF
+    reset edges: write to 004, pix_rst_n falling in cycles -2 to 2 and never: SLVERR SLVERR SLVERR OKAY OKAY OKAY
+    reset edges: write to 008, pix_rst_n falling in cycles -2 to 2 and never: SLVERR SLVERR SLVERR OKAY OKAY OKAY
+
+The runs below were made on the present sources, with the clear of bit 3
+registered. The first four rows were made again with the reset edge sweeps.
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +250,15 @@ These runs were made on the present sources, with the clear of bit 3 registered.
    * - ``make reva1-bench``, the sign-off command's ``design`` and ``bench`` on
        ``signoff/sbr_reva1.toml`` with 4 cores
      - Passed: 14 of 14 design items, 16 of 16 bench items, the twelve four-lane
-       runs in Verilator (17 s). ``status`` checked 159 ``STATUS`` reads against
+       runs in Verilator (12 s). ``status`` checked 159 ``STATUS`` reads against
        the monitor and met each of the four edges exactly twice, the least that
-       the case asks for
+       the case asks for. The same with ``lock`` added, as ``make ci`` runs it
    * - The twelve four-lane runs in the simulator, started by hand with the
        two-lane script's options less the lane define, from a copy of the
        patched sources
      - 12 of 12 passed
    * - ``make reva1-bench-l2``
-     - 9 of 9 passed (4 s). ``saturated`` checked 85 ``STATUS`` reads and met
+     - 10 of 10 passed (2 s). ``saturated`` checked 85 ``STATUS`` reads and met
        each edge exactly twice
    * - ``make xprop`` on the patched RTL, in the order of
        ``eco/reva1/design.json``
@@ -318,7 +378,10 @@ Each of the project's own checks was run once on a bad input and failed.
      - ``scripts/check_floorplan.py``
      - Copies of the placed DEF with one centre group removed, a spare buffer
        swapped for a smaller one, every centre group removed, 39,691 extra logic
-       cells, and a spare flop's clock moved to ``cfg_clk``
+       cells, and a spare flop's clock moved to ``cfg_clk``. Since the items
+       also run on revision B, a copy of its final DEF without group
+       ``spare_centre_05``: ``spare_groups`` (centre 11/12) and ``spare_reach``
+       (363.8 um) failed, exit 1
    * - Revision A1's wires against revision A
      - ``scripts/compare_wires.py`` (in ``make reva1``)
      - A held net's met2 end moved by 0.46 um; a moved cell; a changed supply
@@ -336,6 +399,16 @@ Each of the project's own checks was run once on a bad input and failed.
      - Real inputs during the fix's development: four new paths at -3.3 to
        -4.0 ns on estimates stopped the connect stage, and five slew and one
        capacitance violations on extracted wires stopped the final stage
+   * - Reset edge sweeps of revision A1's testbench
+     - ``resets_pix`` (four lanes) and ``reset_edges`` (two lanes), in the
+       simulator
+     - Two RTL variants in scratch copies of the patched sources. The
+       ``active`` flag taken one middle edge late, so that an access right after
+       the release is answered SLVERR although it acts: 8 errors at each lane
+       count, among them ``CONTROL 00000001 after a write answered 2``. The write
+       response also made SLVERR by ``pix_rst`` at the response edge: 2 errors at
+       each lane count, ``write to 004 with pix_rst_n falling in cycle 1
+       answered 2`` and the same for 008
    * - Equivalence of revision A1 with the patched RTL
      - ``make reva1-equiv``
      - A fix that tapped the output registers' hold enable in place of their
@@ -354,13 +427,13 @@ Not covered
   caught there. Revision A's ``status`` run passed on a copy of revision A's RTL
   changed that way, with its sweeps moved by one decision. Bit 3 of revision A1
   is checked at the exact edge.
-* A write to ``STATUS`` in the first cycles after ``pix_rst_n`` ends, while the
-  configuration side still sees the pixel side as inactive, completes with SLVERR,
-  yet its clear request still reaches the pixel side, which is out of reset by
-  then. Found by reading the RTL, not by a run: a status bit set by an event in
-  those cycles would be cleared by a write that the specification says has no
-  effect. It holds for bits 0 to 2 in every revision and for bit 3 in A1. No case
-  reaches it, and the bench's bit-3 monitor clears only on OKAY.
+* In the reset edge sweeps a ``STATUS`` write can show its effect only once
+  ``NO_SOF`` is set, within two edges of release edge 3, so the
+  first write answered OKAY in each phase acts on a clear bit and its clear is
+  not seen. ``SATURATED`` cannot be set within many edges of a release, because
+  no beat leaves ``rep_out`` that early, so the late clear of bit 3 against a
+  release was traced in the RTL and not run. Reads are swept against the release
+  only for ``STATUS``.
 * Equivalence is proved in functional mode only, with ``scan_en`` and
   ``scan_mode`` held at 0.
 * SRAM timing rests on the kit's typical view alone, so slack on paths through the

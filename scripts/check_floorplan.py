@@ -235,127 +235,125 @@ unlisted = [name for name, master in flops.items() if re.search(r"__se?df", mast
 item("scan_flops", not plain and not unlisted and len(listed) == len(flops),
      f"{len(flops)} flops, {len(plain)} plain, {len(unlisted)} not in a chain, {len(listed)} listed")
 
-# Spare cell groups, placed from revision A on and kept through its metal fixes, and on the 125 MHz grade, which has
-# a group beside each of its read data, status and write decode registers
-if args.revision in ("a", "a1", "125"):
-    spare_plan = {"input": 8, "centre": 12, "south": 8, "lane0": 3, "lane1": 3, "lane2": 3, "lane3": 3,
-                  "regs": 3 if args.revision == "125" else 2}
-    spare_masters = {"nand2_0": "nand2_1", "nand2_1": "nand2_1", "nor2_0": "nor2_1", "nor2_1": "nor2_1",
-                     "and2_0": "and2_1", "or2_0": "or2_1", "xor2_0": "xor2_1", "inv_0": "inv_2", "inv_1": "inv_2",
-                     "mux2_0": "mux2_1", "buf_0": "buf_4", "delay_0": "dlygate4sd3_1", "flop_0": "sdfxtp_1",
-                     "tie": "conb_1"}
-    groups = {}
-    unparsed = []
-    for name, (master, status, location, orientation) in components.items():
-        if not name.startswith("spare_"):
-            continue
-        found = re.fullmatch(rf"spare_({'|'.join(spare_plan)})_(\d\d)_({'|'.join(spare_masters)}|flop_cfg)", name)
-        if not found or (found.group(3) == "flop_cfg" and found.group(1) != "regs"):
-            unparsed.append(name)
-            continue
-        band, number, kind = found.groups()
-        groups.setdefault((band, number), {})[kind] = (name, master, status, location, orientation)
+# Spare cell groups, placed from revision A on and kept through its metal fixes and revision B's ECO, which
+# neither removes nor moves a spare, and on the 125 MHz grade, which has a group beside each of its read data,
+# status and write decode registers
+spare_plan = {"input": 8, "centre": 12, "south": 8, "lane0": 3, "lane1": 3, "lane2": 3, "lane3": 3,
+              "regs": 3 if args.revision == "125" else 2}
+spare_masters = {"nand2_0": "nand2_1", "nand2_1": "nand2_1", "nor2_0": "nor2_1", "nor2_1": "nor2_1",
+                 "and2_0": "and2_1", "or2_0": "or2_1", "xor2_0": "xor2_1", "inv_0": "inv_2", "inv_1": "inv_2",
+                 "mux2_0": "mux2_1", "buf_0": "buf_4", "delay_0": "dlygate4sd3_1", "flop_0": "sdfxtp_1",
+                 "tie": "conb_1"}
+groups = {}
+unparsed = []
+for name, (master, status, location, orientation) in components.items():
+    if not name.startswith("spare_"):
+        continue
+    found = re.fullmatch(rf"spare_({'|'.join(spare_plan)})_(\d\d)_({'|'.join(spare_masters)}|flop_cfg)", name)
+    if not found or (found.group(3) == "flop_cfg" and found.group(1) != "regs"):
+        unparsed.append(name)
+        continue
+    band, number, kind = found.groups()
+    groups.setdefault((band, number), {})[kind] = (name, master, status, location, orientation)
 
-    # Complete groups per band
-    complete = {}
-    for (band, number), cells in groups.items():
-        expected = dict(spare_masters, flop_cfg="sdfxtp_1") if band == "regs" else spare_masters
-        if all(kind in cells and cells[kind][1] == f"sky130_fd_sc_hd__{master}" and cells[kind][2]
-               for kind, master in expected.items()):
-            complete[(band, number)] = cells
-    counts = {band: sum(1 for group in complete if group[0] == band) for band in spare_plan}
-    item("spare_groups", not unparsed and all(counts[band] >= least for band, least in spare_plan.items()),
-         " ".join(f"{band} {counts[band]}/{least}" for band, least in spare_plan.items()) +
-         (f", {len(unparsed)} unparsed names ({unparsed[0]})" if unparsed else ""))
+# Complete groups per band
+complete = {}
+for (band, number), cells in groups.items():
+    expected = dict(spare_masters, flop_cfg="sdfxtp_1") if band == "regs" else spare_masters
+    if all(kind in cells and cells[kind][1] == f"sky130_fd_sc_hd__{master}" and cells[kind][2]
+           for kind, master in expected.items()):
+        complete[(band, number)] = cells
+counts = {band: sum(1 for group in complete if group[0] == band) for band in spare_plan}
+item("spare_groups", not unparsed and all(counts[band] >= least for band, least in spare_plan.items()),
+     " ".join(f"{band} {counts[band]}/{least}" for band, least in spare_plan.items()) +
+     (f", {len(unparsed)} unparsed names ({unparsed[0]})" if unparsed else ""))
 
-    # Share of the logic cells, without taps, fill and decaps
-    logic = [name for name, (master, status, *_rest) in components.items()
-             if status and master != SRAM and not re.search(r"__(tapvpwrvgnd|fill|decap)", master)
-             and not re.match(r"(TAP|FILLER|DECAP)_", name)]
-    spares = [name for name in logic if name.startswith("spare_")]
-    share = 100 * len(spares) / len(logic) if logic else 0.0
-    item("spare_share", 0.8 <= share <= 1.5, f"{len(spares)} of {len(logic)} cells, {share:.2f}%")
+# Share of the logic cells, without taps, fill and decaps
+logic = [name for name, (master, status, *_rest) in components.items()
+         if status and master != SRAM and not re.search(r"__(tapvpwrvgnd|fill|decap)", master)
+         and not re.match(r"(TAP|FILLER|DECAP)_", name)]
+spares = [name for name in logic if name.startswith("spare_")]
+share = 100 * len(spares) / len(logic) if logic else 0.0
+item("spare_share", 0.8 <= share <= 1.5, f"{len(spares)} of {len(logic)} cells, {share:.2f}%")
 
-    # Distance from every register to the nearest complete group
-    def centre(master, location, orientation):
-        width, height = dimensions[master]
-        if orientation in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        return location[0] + width / 2, location[1] + height / 2
+# Distance from every register to the nearest complete group
+def centre(master, location, orientation):
+    width, height = dimensions[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return location[0] + width / 2, location[1] + height / 2
 
-    group_centres = {}
-    for group, cells in complete.items():
-        points = [centre(master, location, orientation) for _, master, _, location, orientation in cells.values()]
-        group_centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+group_centres = {}
+for group, cells in complete.items():
+    points = [centre(master, location, orientation) for _, master, _, location, orientation in cells.values()]
+    group_centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    # The delay cells share the latches' dl prefix but hold no state, so they are left out.
-    registers = [(name, centre(master, location, orientation))
-                 for name, (master, status, location, orientation) in components.items()
-                 if status and not name.startswith("spare_")
-                 and re.search(r"__(df|sdf|edf|sedf|dl(?!ygate))\w*_\d+$", master)]
-    reach = 0.0
-    farthest = "no register"
-    nearest = "no group"
-    for name, (x, y) in registers:
-        distance, group = min(((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in group_centres.items()),
-                              default=(math.inf, None))
-        if distance > reach:
-            reach = distance
-            farthest = name.replace("\\", "")
-            nearest = f"spare_{group[0]}_{group[1]}" if group else "no group"
-    item("spare_reach", bool(registers) and reach <= 300.0,
-         f"{reach:.1f} um from {farthest} to {nearest}, {len(registers)} registers, "
-         f"{len(group_centres)} complete groups")
+# The delay cells share the latches' dl prefix but hold no state, so they are left out.
+registers = [(name, centre(master, location, orientation))
+             for name, (master, status, location, orientation) in components.items()
+             if status and not name.startswith("spare_")
+             and re.search(r"__(df|sdf|edf|sedf|dl(?!ygate))\w*_\d+$", master)]
+reach = 0.0
+farthest = "no register"
+nearest = "no group"
+for name, (x, y) in registers:
+    distance, group = min(((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in group_centres.items()),
+                          default=(math.inf, None))
+    if distance > reach:
+        reach = distance
+        farthest = name.replace("\\", "")
+        nearest = f"spare_{group[0]}_{group[1]}" if group else "no group"
+item("spare_reach", bool(registers) and reach <= 300.0,
+     f"{reach:.1f} um from {farthest} to {nearest}, {len(registers)} registers, "
+     f"{len(group_centres)} complete groups")
 
-    # Spare flops: scan chain and clock source
-    connections = {}
-    for entry in re.split(r"^\s*- ", section(text, "NETS"), flags=re.M)[1:]:
-        head = re.split(r"\s\+\s|;", entry, maxsplit=1)[0]
-        net = head.split()[0]
-        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head):
-            connections.setdefault(net, []).append((instance, pin))
-    pin_net = {(instance, pin): net for net, ends in connections.items() for instance, pin in ends}
+# Spare flops: scan chain and clock source
+connections = {}
+for entry in re.split(r"^\s*- ", section(text, "NETS"), flags=re.M)[1:]:
+    head = re.split(r"\s\+\s|;", entry, maxsplit=1)[0]
+    net = head.split()[0]
+    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+        connections.setdefault(net, []).append((instance, pin))
+pin_net = {(instance, pin): net for net, ends in connections.items() for instance, pin in ends}
 
-    def clock_source(instance):
-        net = pin_net.get((instance, "CLK"))
-        stages = 0
-        inverted = False
-        while stages < 100:
-            if net is None:
-                return "no clock net", stages, inverted
-            ports = [pin for owner, pin in connections[net] if owner == "PIN"]
-            if ports:
-                return ports[0], stages, inverted
-            drivers = [(owner, pin) for owner, pin in connections[net]
-                       if owner in components and pin in output_pins.get(components[owner][0], ())]
-            if len(drivers) != 1:
-                return f"{len(drivers)} drivers on {net}", stages, inverted
-            master = components[drivers[0][0]][0]
-            if re.search(r"__s?dlclkp_\d+$", master):
-                net = pin_net.get((drivers[0][0], "CLK"))
-            elif re.search(r"__(clkbuf|clkinv|clkdlybuf4s\d+|buf|inv)_\d+$", master):
-                inverted ^= "inv" in master
-                net = pin_net.get((drivers[0][0], "A"))
-            else:
-                return f"{master} on {net}", stages, inverted
-            stages += 1
-        return "over 100 stages", stages, inverted
+def clock_source(instance):
+    net = pin_net.get((instance, "CLK"))
+    stages = 0
+    inverted = False
+    while stages < 100:
+        if net is None:
+            return "no clock net", stages, inverted
+        ports = [pin for owner, pin in connections[net] if owner == "PIN"]
+        if ports:
+            return ports[0], stages, inverted
+        drivers = [(owner, pin) for owner, pin in connections[net]
+                   if owner in components and pin in output_pins.get(components[owner][0], ())]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {net}", stages, inverted
+        master = components[drivers[0][0]][0]
+        if re.search(r"__s?dlclkp_\d+$", master):
+            net = pin_net.get((drivers[0][0], "CLK"))
+        elif re.search(r"__(clkbuf|clkinv|clkdlybuf4s\d+|buf|inv)_\d+$", master):
+            inverted ^= "inv" in master
+            net = pin_net.get((drivers[0][0], "A"))
+        else:
+            return f"{master} on {net}", stages, inverted
+        stages += 1
+    return "over 100 stages", stages, inverted
 
-    spare_flops = [cells[kind][0] for cells in groups.values() for kind in ("flop_0", "flop_cfg") if kind in cells]
-    off_chain = [name for name in spare_flops if name not in listed]
-    misclocked = []
-    depth = 0
-    for name in spare_flops:
-        source, stages, inverted = clock_source(name)
-        depth = max(depth, stages)
-        if source != ("cfg_clk" if name.endswith("_flop_cfg") else "pix_clk") or inverted:
-            misclocked.append(f"{name} from {source}{', inverted' if inverted else ''}")
-    item("spare_flops", bool(spare_flops) and not off_chain and not misclocked,
-         f"{len(spare_flops)} flops, {len(off_chain)} not in a chain, {len(misclocked)} not clocked from their port"
-         f" through buffers, inverters and clock gates (up to {depth} stages)" +
-         (f" ({misclocked[0]})" if misclocked else "") + (f" ({off_chain[0]})" if off_chain else ""))
-else:
-    print("spare cell items not run: their targets are set for revision A, its metal fixes and the 125 MHz grade")
+spare_flops = [cells[kind][0] for cells in groups.values() for kind in ("flop_0", "flop_cfg") if kind in cells]
+off_chain = [name for name in spare_flops if name not in listed]
+misclocked = []
+depth = 0
+for name in spare_flops:
+    source, stages, inverted = clock_source(name)
+    depth = max(depth, stages)
+    if source != ("cfg_clk" if name.endswith("_flop_cfg") else "pix_clk") or inverted:
+        misclocked.append(f"{name} from {source}{', inverted' if inverted else ''}")
+item("spare_flops", bool(spare_flops) and not off_chain and not misclocked,
+     f"{len(spare_flops)} flops, {len(off_chain)} not in a chain, {len(misclocked)} not clocked from their port"
+     f" through buffers, inverters and clock gates (up to {depth} stages)" +
+     (f" ({misclocked[0]})" if misclocked else "") + (f" ({off_chain[0]})" if off_chain else ""))
 
 # Verdict
 pending = {}

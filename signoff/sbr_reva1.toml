@@ -16,7 +16,7 @@ gds = "build/sbr_reva1/final/sbr.gds"
 start = "build/sbr_reva1/start/sbr.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
-reason = "the fix reconnects spare cells and reroutes only the changed nets on met1 to met3; seven of those nets had met4 wiring in revision A, which goes with their old route, so met4 and via3 lose shapes and gain none, and via4 and met5 stay as they were"
+reason = "the fix reconnects spare cells and reroutes only the changed nets on met1 to met3; five of those nets had met4 wiring in revision A, which goes with their old route, so met4 and via3 lose shapes and gain none, and via4 and met5 stay as they were"
 
 # No cell added, removed, resized or moved
 [[goal]]

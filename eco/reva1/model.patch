@@ -68,16 +68,25 @@
  """
  
  import copy
-@@ -18,7 +26,7 @@
+@@ -18,7 +26,8 @@
  
  # Script commands
  END, BEATS, IDLE, PIXRST_LOW, PIXRST_HIGH, CFGRST_LOW, CFGRST_HIGH, AXI, AXI_WAIT, \
 -    WAIT_EXP, ALIGN, MARK, VAR_RULE, MEASURE, HEADER, WATCHDOG, NOTE, REPEAT = range(18)
-+    WAIT_EXP, ALIGN, MARK, VAR_RULE, MEASURE, HEADER, WATCHDOG, NOTE, REPEAT, SATURATED_COVER = range(19)
++    WAIT_EXP, ALIGN, MARK, VAR_RULE, MEASURE, HEADER, WATCHDOG, NOTE, REPEAT, SATURATED_COVER, \
++    RESET_EDGES = range(20)
  
  # Reference events for VAR_RULE
  REF_NONE, REF_WRITE_HANDSHAKE, REF_BVALID, REF_CFG_FALL, REF_PIX_FALL = range(5)
-@@ -70,6 +78,10 @@
+@@ -34,6 +43,7 @@
+ COUNTER_DELAY = 8           # slots between a frame's last beat and a counter read
+ STATUS_SETTLE = 24          # idle slots before a status read
+ MIN_REPEAT = 8              # identical expected rows that are stored once with a count
++RESET_EDGE_SLOTS = 8000     # slot estimate of the testbench's reset edge sweeps
+ SETTING_ADDRESSES = tuple(m.SETTING_FIELDS) + tuple(m.weight_address(i)
+                                                     for i in range(m.WEIGHT_ENTRIES))
+ 
+@@ -70,6 +80,10 @@
          self.parity_known = True
          self.last_beat = -1000
          self.setting_in_flight = False
@@ -88,7 +97,7 @@
  
      # Basic emission
  
-@@ -169,6 +181,9 @@
+@@ -169,6 +183,9 @@
          for model in self.models:
              model.end_by_reset()
          self._flush()
@@ -98,7 +107,7 @@
          self.segment += 1
          self.op(PIXRST_LOW, self.segment)
          for model in self.models:
-@@ -206,6 +221,8 @@
+@@ -206,6 +223,8 @@
              raise CaseError("an access during pix_rst_n must finish before the release")
          self.axi.append(record)
          self.op(AXI, 1)
@@ -107,7 +116,7 @@
          if wait:
              self.axi_wait(strict)
  
-@@ -215,6 +232,7 @@
+@@ -215,6 +234,7 @@
          self.op(AXI_WAIT, int(strict) | margin << 8)
          self._unknown_wait(AXI_SLOTS)
          self.setting_in_flight = False
@@ -115,7 +124,7 @@
  
      def write(self, address, data, strobe=0xF, wait=True, worlds=None, timing=None,
                ref=False, strict=False, early=False):
-@@ -349,6 +367,7 @@
+@@ -349,6 +369,7 @@
          for index in range(self.flushed, len(model.out)):
              self.out_to_exp.append(len(self.exp))
              self.exp.append(self._record(model.out[index]))
@@ -123,7 +132,7 @@
          self.flushed = len(model.out)
          for frame in model.finished[self.finished_seen:]:
              self.frames.append(dict(exp_end=self.out_to_exp[frame.out_end - 1] + 1,
-@@ -391,12 +410,15 @@
+@@ -391,12 +412,15 @@
              for beat in new0:
                  self.out_to_exp.append(len(self.exp))
                  self.exp.append(self._record(beat))
@@ -139,7 +148,7 @@
          self.flushed = len(world0.out)
          finished0 = world0.finished[self.finished_seen:]
          finished1 = world1.finished[self.finished_seen:]
-@@ -413,6 +435,83 @@
+@@ -413,6 +437,98 @@
          self.finished_seen = len(world0.finished)
          return var
  
@@ -220,10 +229,25 @@
 +        self.op(SATURATED_COVER, set_edge | edge_before << 8 | clear_on_event << 16
 +                | clear_after_event << 24)
 +
++    def reset_edges(self):
++        """The testbench's own sweeps of CONTROL and STATUS accesses against the edges of
++        pix_rst_n. They pulse pix_rst_n many times, so the case pulses it once more after
++        them and the model follows from there."""
++        self.wait_output()
++        self.axi_wait()
++        if self.fork or any(model.rows for model in self.models):
++            raise CaseError("reset edge sweeps with rows still to leave")
++        self.op(RESET_EDGES)
++        self._unknown_wait(RESET_EDGE_SLOTS)
++        self.pix_reset_low()
++        self.idle(6)
++        self.pix_reset_high()
++        self.idle(12)
++
      def var_rule(self, var, ref_a, margin_a, ref_b, margin_b, early_value, sweep):
          arg = (var | ref_a << 8 | margin_a << 12 | ref_b << 20 | margin_b << 24
                 | early_value << 32 | sweep << 40)
-@@ -423,6 +522,7 @@
+@@ -423,6 +539,7 @@
      def wait_output(self):
          self.op(WAIT_EXP, len(self.exp))
          self._unknown_wait(300)
@@ -231,7 +255,7 @@
  
      def reserve_measure(self):
          self.op(MEASURE, 0)
-@@ -465,6 +565,7 @@
+@@ -465,6 +582,7 @@
      def finish(self, directory):
          if self.fork:
              raise CaseError("open fork at the end")
@@ -239,7 +263,7 @@
          self.op(END, len(self.exp))
          records, index_map = self._pack_expected()
  
-@@ -536,4 +637,5 @@
+@@ -536,4 +654,5 @@
      value |= (record.get("rdata0", 0) & 0xFFFFFFFF) << 144
      value |= (record.get("rdata1", 0) & 0xFFFFFFFF) << 176
      value |= (record.get("rmask", 0xFFFFFFFF) & 0xFFFFFFFF) << 208
@@ -274,7 +298,18 @@
      return case
  
  
-@@ -1173,11 +1175,248 @@
+@@ -637,6 +639,10 @@
+     case.wait_output()
+     case.read_counters()
+     case.read_status()
++
++    case.note("accesses against the edges of pix_rst_n")
++    case.reset_edges()
++    case.read_status()
+     return case
+ 
+ 
+@@ -1173,11 +1179,262 @@
      return case
  
  
@@ -515,12 +550,26 @@
 +    return case
 +
 +
++def reset_edges_case(lanes=2):
++    case = Case("reset_edges", "CONTROL and STATUS accesses against the edges of pix_rst_n", lanes)
++    scene = Scene(random.Random(1616))
++    start(case)
++    case.commit(frame_rows=1)
++    frame(case, [scene.natural_row(bright=0.02)])
++    case.wait_output()
++    case.read_counters()
++    case.note("accesses against the edges of pix_rst_n")
++    case.reset_edges()
++    case.read_status()
++    return case
++
++
  CASES = (workload, bloom_edges, gaps, settings_case, commit_case, status_case, resets_pix,
           resets_cfg, motion_case, axi_case, random_case, random_resets)
  
  TWO_LANE_CASES = (workload, bloom_edges, gaps, settings_case, commit_case, random_case, random_resets,
 -                  halves)
-+                  halves, saturated_case)
++                  halves, saturated_case, reset_edges_case)
  
  
  def main():

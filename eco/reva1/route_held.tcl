@@ -99,7 +99,9 @@ set_routing_layers -signal met1-met3 -clock met1-met3
 set cell_count [llength [$block getInsts]]
 set released {}
 
-proc low_layers_only {net} {
+# Held net wired on met1 to met3 alone and touching one of the boxes
+proc releasable {net boxes} {
+  set near 0
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
@@ -113,24 +115,18 @@ proc low_layers_only {net} {
           return 0
         }
       }
-    }
-  }
-  return 1
-}
-
-proc near_boxes {net boxes} {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
+      if {$near} continue
       set box [$sbox getBox]
       foreach area $boxes {
         lassign $area x0 y0 x1 y1
         if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-          return 1
+          set near 1
+          break
         }
       }
     }
   }
-  return 0
+  return $near
 }
 
 # Violation boxes of the router's report, and the pins of changed nets that no wire reaches, widened by a margin
@@ -178,7 +174,7 @@ proc release_near {boxes} {
   set count 0
   foreach net $::held {
     if {[$net getSigType] ne "SIGNAL" || ![llength [$net getSWires]]} continue
-    if {![near_boxes $net $boxes] || ![low_layers_only $net]} continue
+    if {![releasable $net $boxes]} continue
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
