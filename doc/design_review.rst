@@ -390,3 +390,96 @@ The delays in the cases are hand estimates from the kit's Liberty files.
        other nets are held while the changed nets route.
      - Frozen check of revision A1 (``clock_tree``, ``base_layers``), scan shift
        through every chain on revisions A and A1
+
+Revision A2, withdrawn
+----------------------
+
+A second metal fix was proposed for an item that the verification notes listed
+as found by reading the RTL. One reviewer with the requirements and the plan
+traced it cycle by cycle and withdrew it. Each case below was checked against the
+RTL, and the bench cases run in revision A1's patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - AR-1
+     - The listed item (a ``STATUS`` write answered SLVERR just after
+       ``pix_rst_n`` ends still clears) is not a fault: the command and the
+       response read the same sample of the synchronized reset on the middle edge.
+     - High
+     - Revision A2 withdrawn; the verification notes give the trace instead of
+       the item.
+     - Reset edge sweep of ``CONTROL`` and ``STATUS`` writes on every cfg_clk
+       edge around the release, both phases, at four lanes (``resets_pix``) and
+       two lanes (``reset_edges``) in revision A1's patched bench
+   * - AR-2
+     - Gating the commands with ``active`` would drop the first write after every
+       pixel reset, still answered OKAY.
+     - High
+     - Withdrawn with AR-1; the interface notes state that response and command
+       follow the same reset sample.
+     - The AR-1 sweep, and the bench's first access after each reset
+   * - AR-3
+     - A gate in series with the write decode would miss timing once routed.
+     - Medium
+     - Withdrawn. A later metal fix is judged on its routed slack at ss.
+     - None until a later fix
+   * - AR-4
+     - A write answered OKAY can be cancelled by ``pix_rst_n`` falling after its
+       middle edge.
+     - Low
+     - The interface notes state the rule: the response tells whether the write
+       acted on its middle edge, and a later reset clears its effect with the rest
+       of the pixel state.
+     - Sweep with ``pix_rst_n`` falling in each pix_clk cycle of a write's
+       execute cycle, at four and two lanes in revision A1's patched bench
+
+Speed grade at 125 MHz
+----------------------
+
+The plan's section on the 125 MHz grade was reviewed by one reviewer with the
+requirements and the plan, before any layout of the grade. Runs G1 to G6 and
+sign-off S24 are recorded in ``runs/g125-closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG-1
+     - ``pix_rst_n``'s recovery check at its synchronizer had about 1.0 ns at
+       9.09 ns and moves with the synchronizer's place, so it is near zero at
+       8.0 ns; a missed release edge drops the start of frame.
+     - Medium
+     - Both synchronizers are held in a 20 um region beside their pins (grade
+       floorplan); the release edges are unchanged.
+     - Recovery rows of ``make path-bins-125`` (G4: ``pix_rst_n`` +2.003 ns,
+       ``cfg_rst_n`` +10.418 ns; -0.32 ns in G1), the floorplan check's
+       ``reset_sync_beside_pins``, sign-off S24 and the bench's reset runs
+   * - SG-2
+     - The AXI write decode reaches the pixel side with about zero slack at
+       8.0 ns, and a later cfg_clk tree costs it slack one for one.
+     - Medium
+     - The tree stage and the routed trim hold cfg_clk's mean arrival at or
+       before pix_clk's. The registered decode was not needed (G4: +0.238 ns).
+     - Crossing rows of ``make path-bins-125``, ``make clock-report-125``
+       (cfg_clk 0.136 ns ahead at ss, 0.115 ns at ff), hold between the clocks
+       +0.179 ns in G4, sign-off S24
+   * - SG-3
+     - Spares spaced for 9.09 ns cannot carry a fix like A1's read path at
+       8.0 ns.
+     - Medium
+     - The register block gets three spare groups, at the centroids of its read
+       data, status and write address registers.
+     - Floorplan check's spare items on G4 (regs 3/3, reach 274.4 um); the
+       trial mapping of A1's change onto the grade was not run

@@ -661,6 +661,96 @@ without fill, taps and decap cells.
      - 0
      - 626,774
      - ``reva-signoff.rst``
+   * - G1
+     - before ``61f877a``, grade
+     - Final
+     - -0.437
+     - -26.3
+     - +0.080
+     - 22 (first route)
+     - 0
+     - 
+     - ``g125-closure.rst``
+   * - E1
+     - before ``61f877a``, grade
+     - Global route, stopped
+     - -1.545 before repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``g125-closure.rst``
+   * - G2
+     - before ``61f877a``, grade
+     - Final
+     - -0.611
+     - -20.3
+     - 
+     - 33
+     - 
+     - 
+     - ``g125-closure.rst``
+   * - H
+     - before ``61f877a``, grade
+     - Final, rejected
+     - -0.750
+     - -66.7
+     - 
+     - 
+     - 
+     - 
+     - ``g125-closure.rst``
+   * - G3
+     - before ``61f877a``, grade
+     - Clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``g125-closure.rst``
+   * - G4
+     - ``61f877a``, grade
+     - Final
+     - -0.280
+     - -4.42
+     - +0.061
+     - 201
+     - 0
+     - 
+     - ``g125-closure.rst``
+   * - G5
+     - ``61f877a`` with a repair price, grade
+     - Final, rejected
+     - -0.750
+     - -30.0
+     - +0.053
+     - 
+     - 
+     - 
+     - ``g125-closure.rst``
+   * - G6
+     - ``61f877a`` with a routed repair price, grade
+     - Final, rejected
+     - -0.367
+     - -4.80
+     - +0.061
+     - 
+     - 
+     - 
+     - ``g125-closure.rst``
+   * - S24
+     - ``17a9926``, grade (G4)
+     - Whole sign-off, FAIL on slack
+     - -0.147
+     - -0.920
+     - +0.068
+     - 
+     - 0
+     - 647,348
+     - ``g125-closure.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.
