@@ -543,3 +543,74 @@ AXI response and every register read. The workload run measures the throughput
 ``tests/cases/l2``, which ``make bench-l2`` replays in the simulator with the RTL
 and testbench built at two lanes. Sign-off is ``signoff run signoff/sbr.toml``, and revision
 B has its own configuration, ``signoff/sbr_revb.toml``.
+
+Speed grade at 125 MHz
+----------------------
+
+The grade is revision A's design with ``pix_clk`` at 8.0 ns and ``cfg_clk`` at
+16.0 ns, on revision A's outline, pins and macro rows, laid out on its own in
+``build/sbr_125``. Its functional SDC is written from revision A's by
+``scripts/grade_sdc.py`` with the periods of ``design_125.json``, and CI checks
+that the two have not drifted. Port budgets, uncertainty and derates stay in
+nanoseconds as they are.
+
+Stage budget
+~~~~~~~~~~~~
+
+At 8.0 ns a lane stage has 8.0 ns less 0.3 ns of uncertainty, about 0.45 ns of
+setup and clock-to-output above the ideal flop, and 0.2 to 0.3 ns of skew and wire
+between a stage's registers, so about 6.1 ns of logic at ss. That is five levels of
+1.2 ns, against the 7.2 ns that revision A's stages had. The multiplies of merge
+stage 7 and reconstruct stage 2 and the three-operand add of merge stage 8 are the
+stages at that limit. Synthesis runs with 1.0 ns of extra setup uncertainty, which
+the first layout's wires took on the long lane paths (run G1 against G2 in
+``runs/g125-closure.rst``).
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Every change is off for revisions A, B and A1. The RTL changes sit behind the
+package parameter ``GRADE`` (define ``SBR_GRADE``, default 110), and revision A's
+synthesized netlist is the same byte for byte with them in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report that called for it
+   * - Copies of the per-sample weight register of merge stage 6, one per sample,
+     - G1's bins: merge stage 7 failing on a weight fanout tree of about 1.5 ns
+   * - Copies of the ratio register used in reconstruct stage 2, loaded with the
+       settings
+     - G1's bins: reconstruct stage 2, 33 endpoints failing on the ratio's fanout
+   * - Both reset synchronizers in a 20 um region beside their pins
+     - G1's ``pix_rst_n`` recovery of -0.32 ns
+   * - Each lane's 96 stage-1 registers held above its own lane zone during
+       global placement
+     - G2: lane 3's merge stages placed in lane zone 2, 119 paths failing
+   * - Three spare groups at the centroids of the register block's read data,
+       status and write address registers
+     - The review's case of revision A1's read path at 8.0 ns
+
+Clocking
+~~~~~~~~
+
+The clock tree stage chooses the ``cfg_clk`` root delay, and the detailed route
+stage trims it on extracted wires, as in revision A. For the grade both keep
+``cfg_clk``'s mean arrival at or before that of ``pix_clk`` at both corners. Paths
+from ``cfg_clk`` to ``pix_clk`` then gain the offset in setup and spend it in hold,
+and the hold side has margin at ff because the crossing's data path is at least a
+flop and a gate. In layout G4 ``cfg_clk`` arrived 0.136 ns ahead at ss and 0.115 ns
+ahead at ff, setup from ``cfg_clk`` to ``pix_clk`` had +0.238 ns and hold +0.179 ns.
+The registered write decode was therefore not needed.
+
+Spares
+~~~~~~
+
+The spare groups keep revision A's spacing: every register within 300 um of a
+complete group. A repair path on spares at 8.0 ns has about 1.5 ns for its wire
+after the gates of a typical fix, and at ss a 4x buffer drives 600 um of met2 and
+met3 in about 0.4 ns with a slew under 0.6 ns, so two hops of 300 um to and from a
+group fit. The register block's paths, which had the least slack in revision A1's
+fix, get groups of their own beside their registers. The trial mapping of A1's
+change onto the grade was not run, so these figures are estimates, not results.
