@@ -578,7 +578,7 @@ synthesized netlist is the same byte for byte with them in.
 
    * - Change
      - Report that called for it
-   * - Copies of the per-sample weight register of merge stage 6, one per sample,
+   * - Copies of the weight register of merge stage 6, one for each sample
      - G1's bins: merge stage 7 failing on a weight fanout tree of about 1.5 ns
    * - Copies of the ratio register used in reconstruct stage 2, loaded with the
        settings
