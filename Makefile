@@ -60,11 +60,13 @@ synth-l2-units: $(CURDIR)/$(L2_BUILD)/units/sbr.v
 synth-125: $(CURDIR)/$(G125_BUILD)/synth/sbr.v
 
 # The grade's functional SDC is revision A's with the periods of design_125.json, written by a script and checked in CI
+GRADE_SDC := python3 scripts/grade_sdc.py constraints/sbr_func.sdc design_125.json constraints/sbr_125_func.sdc --grade 125
+
 grade-sdc:
-	python3 scripts/grade_sdc.py constraints/sbr_func.sdc design_125.json constraints/sbr_125_func.sdc --grade 125
+	$(GRADE_SDC)
 
 check-grade-sdc:
-	python3 scripts/grade_sdc.py constraints/sbr_func.sdc design_125.json constraints/sbr_125_func.sdc --grade 125 --check
+	$(GRADE_SDC) --check
 
 # Layout stages
 include flow/flow.mk

@@ -35,10 +35,10 @@ def grade_sdc(base_text, periods, grade):
     substitutions = [
         (r"(create_clock -name pix_clk -period )[0-9.]+", number(periods["pix_clk"])),
         (r"(create_clock -name cfg_clk -period )[0-9.]+", number(periods["cfg_clk"])),
-        (r"(paths \()[0-9.]+( ns at the tightest edge pair\))", number(periods["pix_clk"])),
+        (r"(paths \()[0-9.]+(?= ns at the tightest edge pair\))", number(periods["pix_clk"])),
     ]
     for pattern, value in substitutions:
-        text, count = re.subn(pattern, lambda match: match.group(1) + value + (match.group(2) if match.lastindex > 1 else ""), text)
+        text, count = re.subn(pattern, r"\g<1>" + value, text)
         if count != 1:
             sys.exit(f"grade_sdc: '{pattern}' matched {count} times in the base SDC, not once")
     return text
