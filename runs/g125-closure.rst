@@ -180,6 +180,8 @@ the bench passed.
 Not run
 -------
 
-The trial mapping of revision A1's change onto G4 was not run. Scan shift
-simulation of G4 was started but its result was not read before this record
-was written. The first layout's bins were not rebuilt on this machine.
+The trial mapping of revision A1's change onto G4 was not run. The first
+layout's bins were not rebuilt on this machine. ``make handoff`` was not run
+on the grade, so its interface slack table and views do not exist yet; the
+recovery and crossing rows above stand in for them. Scan shift through all
+eight chains of G4 (``make scan-sim-125``) passed.
