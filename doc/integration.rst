@@ -165,8 +165,11 @@ does the following (the whole behaviour is in the interface specification).
 * ``pix_rst_n`` alone clears the pixel path, the row buffers' sequencing, the
   pixel-side copies of the settings, a pending ``COMMIT``, the status, counters and
   snapshots. ``rep_out_valid`` is low until the reset has ended, and beats in
-  flight are lost. The configuration registers keep their values, and AXI
-  accesses to pixel-domain registers complete with SLVERR meanwhile.
+  flight are lost. The configuration registers keep their values. An AXI
+  access to a pixel-domain register is answered SLVERR, with no effect, when
+  ``pix_rst_n`` acts on its middle edge (the ``pix_clk`` edge before its
+  response). A reset that falls after that edge leaves the OKAY response and
+  clears the write's effect with the rest of the pixel state.
 * ``cfg_rst_n`` alone returns the configuration registers to their defaults and
   cancels a pending ``COMMIT``. The pixel path keeps the settings of its last
   committed start of frame, and traffic continues.
