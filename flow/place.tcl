@@ -97,6 +97,14 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Partial blockages (the 125 MHz grade's channel mouths) steer global placement only. The legalizer counts the fixed tap
+# cells under them as misplaced, so they go with the regions.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Electrical repair
 # Slew, capacitance and fanout, which also gives scan_en its buffer tree.
 estimate_parasitics -placement
