@@ -99,5 +99,56 @@ set_max_capacitance 0.022 $sram_outputs
 puts "detail_route: [llength $sram_outputs] SRAM outputs held to 22.0 fF"
 
 hook after_route
+
+# Slew on extracted wires, 125 MHz grade
+# The repair after routing ended one round short of its slew target in layout G8: a 0.40 pF net across three lanes'
+# table_address[0] registers read 1.206 ns here against the flow's 1.2 ns, and 1.513 ns at sign-off, over the SDC's
+# 1.5 ns. The nets with a pin within 5% of the flow's limit get buffers and sizes on extracted wires, and only those
+# nets are routed again. Every other net is held: left free in layout G9, the repair also rebuffered an SRAM output
+# 0.4 fF over the flow's 22 fF, and the new route took it to 32.6 fF at sign-off, over the SRAM's 27.6 fF.
+if {$grade == 125} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $folder/slew.spef
+  read_spef $folder/slew.spef
+  set_max_transition [expr {0.95 * 1.2}] [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
+  set_max_transition 1.2 [current_design]
+  set slow_nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin ne ""} {
+        dict set slow_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+      }
+    }
+  }
+  puts "detail_route: [dict size $slow_nets] nets with a pin over 95% of the slew limit: [dict keys $slow_nets]"
+  if {[dict size $slow_nets] > 0} {
+    set held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![dict exists $slow_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 5
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+      {*}[extra_options detailed_route]
+    check_antennas -report_file $folder/antenna.rpt
+    if {[ant::antenna_violation_count] > 0} {
+      repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+      detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+        {*}[extra_options detailed_route]
+      check_antennas -report_file $folder/antenna.rpt
+    }
+  }
+}
+
 hook before_save
 save_stage detail_route
