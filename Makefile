@@ -11,7 +11,7 @@ STAMP := scripts/stamp.sh
 comma := ,
 
 .PHONY: all cases model-test bench bench-l2 synth synth-units synth-l2 synth-l2-units signoff signoff-layouts signoff-layout-125 signoff-reva signoff-revb signoff-reva1 signoff-125 ci ci-revisions ci-125 early check-floorplan check-flow \
-  clock-report hold-classes picture congestion-map grade-sdc check-grade-sdc FORCE
+  clock-report hold-classes picture congestion-map picture-125 congestion-map-125 grade-sdc check-grade-sdc FORCE
 
 all: layout
 
@@ -133,6 +133,9 @@ include tools/xprop.mk
 include eco/reva1_sources.mk
 -include eco/reva1.mk
 
+# Trial of revision A1's fix on the 125 MHz grade's routed layout, built and timed but not released
+-include eco/g125_a1.mk
+
 # Hand-off views of both revisions for chip integration
 -include flow/handoff.mk
 
@@ -140,6 +143,15 @@ include eco/reva1_sources.mk
 picture: $(SBR_BUILD)/final/sbr.odb
 	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(BUILD) IMAGE_RESOLUTION=6.0 IMAGE_FILE=$(CURDIR)/runs/sbr_reva.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1
+
+# The same picture and congestion map of the 125 MHz grade's layout
+picture-125: $(CURDIR)/$(G125_BUILD)/final/sbr.odb
+	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(G125_BUILD) IMAGE_RESOLUTION=6.0 IMAGE_FILE=$(CURDIR)/runs/sbr_125.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(G125_BUILD)/final/picture.log 2>&1
+
+congestion-map-125: $(CURDIR)/$(G125_BUILD)/global_route/sbr.odb
+	$(PYTHON_EXE) scripts/congestion_map.py $(G125_BUILD)/global_route runs/sbr_125_congestion.png \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(G125_BUILD)/views/$(SRAM).lef
 
 # Congestion map of revision A's global route for runs/: cell density, macros and the gcell edges over capacity
 congestion-map: $(SBR_BUILD)/global_route/sbr.odb

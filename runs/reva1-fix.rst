@@ -61,6 +61,15 @@ A repeater is a group's 4x buffer every 600 um at most, or its two inverters in
 series every 300 um, and no hop joins the south strip to the bands north of the
 south macros except through a lane zone.
 
+A weakness found after release 1.2, while the fix was tried on the 125 MHz grade:
+the repeater planner of ``eco/reva1/connect.tcl`` checks that lane-zone rule
+against the best candidate found so far, not against the group the hop starts
+from, so the script does not enforce it. Whether one of this fix's hops breaks the
+rule was not checked; every net of the fix meets the SDC's slew and capacitance
+limits at sign-off (run S23). The grade's trial copy checks the rule against the
+hop's start (``runs/g125-closure.rst``). Revision A1's script and layout are left
+as released.
+
 Nets rerouted and layers changed
 --------------------------------
 
