@@ -444,8 +444,8 @@ Speed grade at 125 MHz
 ----------------------
 
 The plan's section on the 125 MHz grade was reviewed by one reviewer with the
-requirements and the plan, before any layout of the grade. Runs G1 to G6 and
-sign-off S24 are recorded in ``runs/g125-closure.rst``.
+requirements and the plan, before any layout of the grade. Runs G1 to G10 and
+sign-offs S24 and S25 are recorded in ``runs/g125-closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +463,10 @@ sign-off S24 are recorded in ``runs/g125-closure.rst``.
      - Medium
      - Both synchronizers are held in a 20 um region beside their pins (grade
        floorplan); the release edges are unchanged.
-     - Recovery rows of ``make path-bins-125`` (G4: ``pix_rst_n`` +2.003 ns,
-       ``cfg_rst_n`` +10.418 ns; -0.32 ns in G1), the floorplan check's
-       ``reset_sync_beside_pins``, sign-off S24 and the bench's reset runs
+     - Recovery rows of ``make path-bins-125`` (G10: ``pix_rst_n`` +1.892 ns,
+       ``cfg_rst_n`` +10.402 ns; -0.32 ns in G1), the reset rows of the
+       grade's hand-off interface slack table, the floorplan check's
+       ``reset_sync_beside_pins``, sign-off S25 and the bench's reset runs
    * - SG-2
      - The AXI write decode reaches the pixel side with about zero slack at
        8.0 ns, and a later cfg_clk tree costs it slack one for one.
@@ -473,13 +474,16 @@ sign-off S24 are recorded in ``runs/g125-closure.rst``.
      - The tree stage and the routed trim hold cfg_clk's mean arrival at or
        before pix_clk's. The registered decode was not needed (G4: +0.238 ns).
      - Crossing rows of ``make path-bins-125``, ``make clock-report-125``
-       (cfg_clk 0.136 ns ahead at ss, 0.115 ns at ff), hold between the clocks
-       +0.179 ns in G4, sign-off S24
+       (G10: cfg_clk 0.203 ns ahead at ss, 0.153 ns at ff), setup from
+       cfg_clk to pix_clk +0.420 ns and hold +0.195 ns in G10, sign-off S25
    * - SG-3
      - Spares spaced for 9.09 ns cannot carry a fix like A1's read path at
        8.0 ns.
      - Medium
      - The register block gets three spare groups, at the centroids of its read
        data, status and write address registers.
-     - Floorplan check's spare items on G4 (regs 3/3, reach 274.4 um); the
-       trial mapping of A1's change onto the grade was not run
+     - Floorplan check's spare items on G10 (32 of 32 items, reach 276.6 um);
+       ``make trial-a1-125``: A1's change connects on G10's spares with every
+       new path at +1.225 ns of setup or more at ss and +0.197 ns of hold at ff
+       on placement estimates, but routing stops on a spare output shut in by
+       held wiring (DRT-0073), so no routed figure exists; listed as open

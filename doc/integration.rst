@@ -14,7 +14,8 @@ Deliverables
 
 ``make handoff`` writes the revisions into ``build/handoff/reva``,
 ``build/handoff/revb`` and ``build/handoff/reva1``, after ``make layout``,
-``make eco`` and ``make reva1``. Each corner's
+``make eco`` and ``make reva1``, and the 125 MHz grade into
+``build/handoff/g125`` after ``make layout-125`` (section 125 MHz grade below). Each corner's
 timing model is written in a session of its own, so the fast model never carries
 slow delays.
 
@@ -210,3 +211,83 @@ derate. Every path into or out of an SRAM is therefore an estimate in the block'
 sign-off. No port path passes through an SRAM, so no arc of the handed-off
 Liberty and no row of the interface slack rests on that view. The IR drop rests on
 the 5 mW assumed for each SRAM, and the power figure on the SRAMs' typical view.
+
+125 MHz grade
+-------------
+
+The grade (sign-off level ``sbr-125``) is revision A's design with ``pix_clk`` at
+8.0 ns and ``cfg_clk`` at 16.0 ns, on a layout of its own with revision A's
+outline, pin order, pin layers and macro rows. Its hand-off folder
+``build/handoff/g125`` holds the same views as a revision's (table above), written
+the same way from layout G10; its constraints are ``constraints/sbr_125_func.sdc``
+(functional) and revision A's shift-mode SDC, since scan shifts at the same rate.
+The port budgets are revision A's in nanoseconds: 3.6 ns on ``pix_in_*`` and
+``pix_rst_n``, 3.2 ns on ``rep_out_*``, 9.0 ns on ``s_axi_*``, so they take a
+larger share of the shorter periods. ``cfg_clk`` is ``pix_clk`` divided by two,
+as for the revisions.
+
+Insertion delays from the pins to the registers (``make clock-report-125`` on
+layout G10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss, 1.60 V, 100 C
+     - ff, 1.95 V, -40 C
+   * - ``pix_clk``, 11,769 pins
+     - 5.295 to 5.749 ns, mean 5.457 ns
+     - 2.036 to 2.257 ns, mean 2.168 ns
+   * - ``cfg_clk``, 412 pins
+     - 5.234 to 5.271 ns, mean 5.254 ns
+     - 2.001 to 2.025 ns, mean 2.015 ns
+
+``cfg_clk``'s mean arrival is held ahead of ``pix_clk``'s (by 0.203 ns at ss and
+0.153 ns at ff), so crossings from ``cfg_clk`` to ``pix_clk`` gain that in setup.
+
+Interface slack of layout G10 in ns, worst path of each port group
+(``interface_slack.txt``; the resets' figures are their recovery and removal
+checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - ss setup
+     - ss hold
+     - ff setup
+     - ff hold
+   * - ``pix_in_*``
+     - 1.117
+     - 0.687
+     - 3.159
+     - 0.186
+   * - ``pix_rst_n``
+     - 1.904
+     - 0.842
+     - 3.252
+     - 0.274
+   * - ``rep_out_*``
+     - 1.085
+     - 0.863
+     - 2.965
+     - 0.251
+   * - ``s_axi_*`` inputs
+     - 3.278
+     - 0.450
+     - 5.489
+     - 0.113
+   * - ``s_axi_*`` outputs
+     - 3.449
+     - 0.912
+     - 5.581
+     - 0.274
+   * - ``cfg_rst_n``
+     - 10.393
+     - 0.437
+     - 11.462
+     - 0.122
+
+The grade dissipates 245.4 mW at tt on the bench's workload (sign-off S25), against
+the revisions' figure at 110 MHz in the Power section.
+

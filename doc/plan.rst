@@ -591,6 +591,16 @@ synthesized netlist is the same byte for byte with them in.
    * - Three spare groups at the centroids of the register block's read data,
        status and write address registers
      - The review's case of revision A1's read path at 8.0 ns
+   * - The columns over the top-left corners of SHORT2 and SHORT4 held at
+       half density during global placement
+     - G4's failing paths: lane 2's merge stage 7 routed 5.7 times its
+       registers' distance through a column whose horizontal gcell edges
+       overflowed by up to two tracks (``report_failing_paths``, congestion
+       map)
+   * - Slew repair on extracted wires after routing, on the nets with a pin
+       over 95% of the flow's slew limit
+     - G8's sign-off electrical check: one data pin at 1.513 ns against the
+       SDC's 1.5 ns, 1.206 ns in the flow
 
 Clocking
 ~~~~~~~~
@@ -602,7 +612,10 @@ from ``cfg_clk`` to ``pix_clk`` then gain the offset in setup and spend it in ho
 and the hold side has margin at ff because the crossing's data path is at least a
 flop and a gate. In layout G4 ``cfg_clk`` arrived 0.136 ns ahead at ss and 0.115 ns
 ahead at ff, setup from ``cfg_clk`` to ``pix_clk`` had +0.238 ns and hold +0.179 ns.
-The registered write decode was therefore not needed.
+The registered write decode was therefore not needed. In layout G10, the one
+signed off, ``cfg_clk`` arrives 0.203 ns ahead at ss and 0.153 ns ahead at ff,
+and the crossing has +0.420 ns of setup and +0.195 ns of hold (flow extraction;
+``make clock-report-125`` and ``make path-bins-125``).
 
 Spares
 ~~~~~~

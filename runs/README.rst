@@ -751,6 +751,56 @@ without fill, taps and decap cells.
      - 0
      - 647,348
      - ``g125-closure.rst``
+   * - G7
+     - before ``e10cf44``, G4 with routed repair options, grade
+     - Final, rejected
+     - -0.382
+     - -2.38
+     - +0.061
+     - 
+     - 0
+     - 
+     - ``g125-closure.rst``
+   * - G8
+     - ``e10cf44``, grade
+     - Final
+     - -0.044
+     - -0.044
+     - +0.052
+     - 581
+     - 0
+     - 
+     - ``g125-closure.rst``
+   * - G9
+     - before ``38879fc``, grade
+     - Final, rejected
+     - -0.044
+     - -0.044
+     - +0.052
+     - 581
+     - 0
+     - 
+     - ``g125-closure.rst``
+   * - G10
+     - ``38879fc``, grade
+     - Final
+     - -0.044
+     - -0.044
+     - +0.052
+     - 581
+     - 0
+     - 
+     - ``g125-closure.rst``
+   * - S25
+     - ``38879fc``, grade (G10)
+     - Whole sign-off, PASS
+     - +0.174
+     - 0
+     - +0.062
+     - 
+     - 0
+     - 653,462
+     - ``g125-closure.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

@@ -2,9 +2,10 @@
 =====================================================
 
 The grade runs revision A's design with pix_clk at 8.0 ns and cfg_clk at
-16.0 ns on revision A's outline, pins and macro rows. Its best layout, G4,
-misses setup at ss by 0.147 ns on 13 endpoints in sign-off (S24); every other
-sign-off check passes. The grade is not signed off.
+16.0 ns on revision A's outline, pins and macro rows. Layout G4 missed setup at
+ss by 0.147 ns on 13 endpoints in sign-off (S24). Layout G10, with the channel
+mouths held at half density and a slew repair after routing, gave SIGNOFF PASS
+(S25), setup +0.174 ns at ss and hold +0.062 ns at ff.
 
 First layout and its bins (G1)
 ------------------------------
@@ -87,6 +88,26 @@ Changes and their runs
      - G4 with that price in the repair after routing alone
      - -0.367 / -4.80
      - rejected: the repair still found no step that gained (RSZ-9933)
+   * - G7
+     - G4 with the repair after routing also taking rounds of small gain and
+       the further rounds of a closing miss
+     - -0.382 / -2.38
+     - rejected: its first round read -0.456 ns where G4's read -0.318 ns
+   * - G8
+     - G4 with the columns over the top-left corners of SHORT2 and SHORT4
+       held at half density during global placement
+     - -0.044 / -0.044, hold +0.052
+     - kept; sign-off's slack check +0.173 ns, but one pin at 1.513 ns of
+       slew against 1.5 ns
+   * - G9
+     - G8 with a slew repair on extracted wires after routing, every net free
+     - -0.044 / -0.044
+     - rejected: slew met, but an SRAM output rebuffered and rerouted read
+       32.6 fF at sign-off against 27.6 fF
+   * - G10
+     - G8 with that slew repair held to the nets within 5% of the limit
+     - -0.044 / -0.044, hold +0.052
+     - best layout; signed off as S25
 
 G4 went from +0.144 ns placed to +0.534 ns after the tree, -1.914 ns on global
 routes before repair, -0.435 ns after it and -0.280 ns final. It takes 4.3
@@ -126,6 +147,99 @@ what detailed routing can fill). The worst path's wires are short (under
 70 um a hop); its time goes into weak cells behind loads that repair had
 already grown (a nand2_2 at fanout 15 with a 0.68 ns slew, an o22ai_1 at
 0.81 ns, an xor2_1 at 0.90 ns).
+
+From G4 to G10
+--------------
+
+``report_failing_paths`` on G4's final stage split the worst path's 7.2 ns into
+4.5 ns of gates and 2.0 ns of wire, where the best wires would have taken
+0.015 ns: the path's registers stood 71 um apart and its nets ran 408 um, 5.7
+times that distance. The second path was routed 6.7 times its distance. The
+global route's overflow lay in two columns of horizontal gcell edges over the
+top-left corners of SHORT2 and SHORT4, up to two tracks a gcell across the centre
+strip's whole height (x 1,300 to 1,450 um and 2,456 to 2,511 um), and lane 2's
+merge stages stood in the second column (``sbr_125_congestion_g4.png``). The
+repair priced buffers and sizes against detoured wires and gained nothing
+(RSZ-9933), whatever area it was allowed (G5, G6).
+
+A probe on G4's routed database, not part of any flow, ran the repair after
+routing a second time with rounds of small gain: -0.191 ns, TNS -1.14. G7 put
+those options into the flow's own repair after routing instead, and came out
+worse than G4 (-0.382 ns), because its first round took a different step.
+
+G8 attacked the detours: a placement blockage of at most 50% density over each
+of the two columns (140 by 161 um, from 20 um west of the SRAM's left edge),
+taken off after global placement, since the legalizer counts the tap cells
+under it as misplaced. Lane 2's logic then stood beside the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at ss, flow)
+     - G4
+     - G8 and G10
+   * - Placement
+     - +0.144
+     - +0.020
+   * - Clock tree
+     - +0.534
+     - +0.533
+   * - Global route before repair (WNS / TNS)
+     - -1.914 / -70.0
+     - -1.311 / -76.6
+   * - Global route after repair (WNS / TNS)
+     - -0.435 / -1.82
+     - -0.104 / -0.44
+   * - Final (WNS / TNS)
+     - -0.280 / -4.42
+     - -0.044 / -0.044
+   * - Overflow, first route and after repair (tracks)
+     - 241 / 201
+     - 632 / 581
+
+The overflow grew: most of it is wires that only cross the columns, now on
+both sides of them and near SHORT3's lower left corner
+(``sbr_125_congestion.png``). The detailed router finished with no violation.
+
+Sign-off's slack and electrical checks on G8 gave setup +0.173 ns at ss and one
+failure: ``gen_lane[3].u_lane.table_address[0]`` at 1.513 ns of slew against the
+SDC's 1.5 ns. Its 0.40 pF net across three lanes read 1.206 ns in the flow,
+against the flow's 1.2 ns, and the repair after routing had ended one round short
+of that target. G9 added a slew repair on extracted wires after routing, with 5%
+margin: the slew failure went, but the repair also rebuffered an SRAM output
+that stood 0.4 fF over the flow's 22 fF, its new route read 32.6 fF at sign-off
+against the SRAM's 27.6 fF, and the electrical check failed on that instead.
+G10 holds every net but those with a pin over 95% of the slew limit (five nets;
+six buffers, two cells resized), and sign-off's slack and electrical checks then
+passed: setup +0.1735 ns at ss, hold +0.0624 ns.
+
+G10's bins
+----------
+
+From ``make path-bins-125`` on G10's final stage (flow extraction), setup at ss,
+endpoints within +0.3 ns:
+
+.. code-block:: text
+
+   bin                           worst  failing  within
+   lane.u_merge stage 7         -0.044        1      19
+   lane.u_merge stage 4          0.098        0       5
+   lane.u_reconstruct stage 2    0.103        0       7
+   lane.u_merge stage 8          0.153        0       2
+   u_regs                        0.186        0       7
+   setup     cfg_clk to pix_clk     0.420
+   hold      cfg_clk to pix_clk     0.195
+   setup     pix_clk to cfg_clk     3.220
+   hold      pix_clk to cfg_clk     0.367
+   recovery  pix_rst_n              1.892
+   removal   pix_rst_n              0.275
+   recovery  cfg_rst_n             10.402
+   removal   cfg_rst_n              0.120
+   setup     synchronized reset     0.459
+
+The clock report on G10 gives pix_clk spreads of 0.454 ns at ss and 0.221 ns at
+ff (G4: 0.275 and 0.158), and cfg_clk's mean arrival 0.203 ns (ss) and 0.153 ns
+(ff) ahead of pix_clk's. G10 takes 7.3 minutes at seven threads.
 
 Sign-off S24
 ------------
@@ -177,11 +291,110 @@ pending. Equivalence of G4's routed netlist with the RTL at the grade's
 parameters, the four-state reset check and the coverage and mutant runs of
 the bench passed.
 
+Sign-off S25
+------------
+
+``signoff run signoff/sbr_125.toml --record`` on G10, commit ``38879fc``, 36
+minutes (beside the first layouts of a ``make signoff``). Verdict SIGNOFF PASS,
+29 checks passed, none failed; ``frozen``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` do not apply.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   figures: bench_row_cycles=256 synth_cells=49386 die_area_um2=3.8743e+06
+            cell_area_um2=6.5346e+05 power_mw=245.38 period_ns=8
+            setup_slack_ns=0.1735 hold_slack_ns=0.062389
+   SIGNOFF PASS sbr-125: 29 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S25)
+     - ss
+     - tt
+     - ff
+   * - Setup, functional mode (ns)
+     - +0.174
+     - +2.131
+     - +2.571
+   * - Hold, functional mode (ns)
+     - +0.234
+     - +0.143
+     - +0.062
+   * - Setup, shift mode (ns)
+     - +17.062
+     - +18.131
+     - +18.571
+   * - Hold, shift mode (ns)
+     - +0.234
+     - +0.143
+     - +0.062
+   * - Recovery / removal of the resets (ns)
+     - +1.94 / +0.376
+     - +2.858 / +0.143
+     - +3.261 / +0.105
+
+Other S25 figures: power 245.4 mW at tt on the workload, IR drop 0.74% on VPWR
+(13.2 mV) and 0.66% on VGND, DRC 0 (236 rules), LVS clean (122,965 instances),
+antennas clean, router clean, clock skew 0.469 ns within pix_clk and port skew
+0.162 ns, 61,604 placed cells (49,386 from synthesis), cell area 0.653 mm2, die
+3.874 mm2 at 83.4% with the macros. The project's own checks on G10: floorplan
+check 32 of 32 (spare reach 276.6 um, 43 complete groups); equivalence of the
+routed netlist with the RTL at the grade's parameters EQUIVALENT; scan shift
+through all eight chains; clock report 4 of 4; flow gate 5 passed with setup
+(-0.044 ns in the flow's extraction) and overflow open in ``signoff/pending``;
+hand-off built and its resolved SDC within 1 ps of the table.
+
+Interface slack of G10 from ``make handoff-g125`` (``interface_slack_g125.txt``):
+
+.. code-block:: text
+
+   port group        ss setup   ss hold  ff setup   ff hold
+   pix_in_*             1.117     0.687     3.159     0.186
+   pix_rst_n            1.904     0.842     3.252     0.274
+   rep_out_*            1.085     0.863     2.965     0.251
+   s_axi_* inputs       3.278     0.450     5.489     0.113
+   s_axi_* outputs      3.449     0.912     5.581     0.274
+   cfg_rst_n           10.393     0.437    11.462     0.122
+
+Trial of revision A1's fix
+--------------------------
+
+``make trial-a1-125`` maps revision A1's change onto a copy of the grade's routed
+database, in ``build/sbr_125_a1``, and is not released. Its connect script is a
+copy of revision A1's that finds four taps by their logic function, because the
+grade's synthesis names those gates differently, and plans repeaters with the
+lane-zone rule checked against the hop's start. With revision A1's planner, which
+checks the rule against the best candidate so far, lane 0 hopped from the south
+strip into the centre strip and took the buffer that lane 1 needed, and connect
+stopped (``runs/reva1-fix.rst`` lists the weakness).
+
+On G10 connect passes: 51 spare cells, 86 nets changed, no slew or capacitance
+violation on placement estimates. The new paths on placement estimates:
+
+.. code-block:: text
+
+   endpoint                                 setup ss   hold ff
+   spare_centre_05_flop_0/D (sticky bit)       2.269     0.432
+   spare_south_00_flop_0/D (lane 0 event)      3.154     0.197
+   spare_lane1_00_flop_0/D                     3.101     0.233
+   spare_lane2_00_flop_0/D                     2.632     0.293
+   spare_lane3_00_flop_0/D                     2.242     0.261
+   spare_regs_00_flop_0/D (clear)              1.984     0.332
+   u_regs.u_pixel.read_data[3]/D               1.225     0.592
+
+The routing stage then stops on ``spare_centre_07_inv_1/Y``, which the held
+wiring shuts in (DRT-0073), so the trial has no routed timing, DRC or wire
+comparison. The register block's new groups served the clear (``spare_regs_00``,
+``spare_regs_01``) and the read path. Releasing the held nets around that output,
+as revision A1's routing does for its groups, is the next step.
+
 Not run
 -------
 
-The trial mapping of revision A1's change onto G4 was not run. The first
-layout's bins were not rebuilt on this machine. ``make handoff`` was not run
-on the grade, so its interface slack table and views do not exist yet; the
-recovery and crossing rows above stand in for them. Scan shift through all
-eight chains of G4 (``make scan-sim-125``) passed.
+The first layout's bins were not rebuilt on this machine (G1's build is gone).
+The trial of revision A1's fix did not reach a routed layout (above).
