@@ -207,11 +207,12 @@ ci-125:
 	@echo "ci 125 MHz grade: 7 passed, 0 failed"
 
 # Full sign-off of revisions A, B and A1 and of the 125 MHz grade, with the project's own checks and the hand-off
-# The layouts come first, revision A's chain beside the grade's. The four sign-offs then run side by side, each
-# followed by its own checks, since a sign-off is mostly one thread and the four fit in memory.
+# The layouts come first, revision A's chain beside the grade's. The sign-offs then run two side by side, each
+# followed by its own checks, since a sign-off is mostly one thread. Four side by side took over 44 GB of the
+# machine's 47 GB, and the kernel stopped one of them.
 signoff:
 	$(MAKE) -j2 --output-sync=recurse signoff-layouts signoff-layout-125
-	$(MAKE) -j4 --output-sync=recurse signoff-reva signoff-revb signoff-reva1 signoff-125
+	$(MAKE) -j2 --output-sync=recurse signoff-125 signoff-reva signoff-revb signoff-reva1
 	$(MAKE) -j1 handoff
 
 signoff-layouts:
