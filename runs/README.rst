@@ -801,6 +801,46 @@ without fill, taps and decap cells.
      - 0
      - 653,462
      - ``g125-closure.rst``
+   * - S26
+     - ``1490a1e``, grade (G10, clean checkout)
+     - Whole sign-off, PASS
+     - +0.174
+     - 0
+     - +0.062
+     - 632 (581 after repair)
+     - 0
+     - 653,462
+     - ``g125-closure.rst``
+   * - S27
+     - ``1490a1e`` (A30, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     - 3 (3 after repair)
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
+   * - S28
+     - ``1490a1e``, revision B (E6, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 626,034
+     - ``reva-signoff.rst``
+   * - S29
+     - ``1490a1e``, revision A1 (F1, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

@@ -414,3 +414,14 @@ three revisions.
      - frozen 8 of 8; 0 added, 0 removed, 0 resized, 0 moved
 
 TNS is 0 in every mode and corner of every revision.
+
+Release 1.3 (runs S27 to S29)
+-----------------------------
+
+``make signoff`` in a clean checkout of commit ``1490a1e`` rebuilt the three
+revisions with the same final DEFs, byte for byte, as release 1.2 (SHA-256
+beginning ``6975c49b`` for A, ``22d249f3`` for B and ``80b4325e`` for A1) and
+gave SIGNOFF PASS on each with the figures above: setup +0.276 ns at ss in all
+three, hold +0.076, +0.074 and +0.076 ns at ff, power 221.1, 221.0 and 221.2 mW.
+The sign-off command's ``lock`` check did not apply there, because the locked
+copies lie outside that checkout. The check lines are in ``excerpts/``.
