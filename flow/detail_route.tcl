@@ -11,17 +11,23 @@ pad_cells
 set folder $build/detail_route
 file mkdir $folder
 set_routing_layers -signal met1-met4 -clock met3-met4
-detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-  {*}[extra_options detailed_route]
 
-# Antennas left after routing get diodes and one more routing pass
-check_antennas -report_file $folder/antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+# Routing passes
+# Antennas left after a full pass get diodes and one more routing pass.
+proc route_pass {} {
+  detailed_route -output_drc $::folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
     {*}[extra_options detailed_route]
-  check_antennas -report_file $folder/antenna.rpt
 }
+proc route_mending_antennas {} {
+  route_pass
+  check_antennas -report_file $::folder/antenna.rpt
+  if {[ant::antenna_violation_count] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    route_pass
+    check_antennas -report_file $::folder/antenna.rpt
+  }
+}
+route_mending_antennas
 
 # cfg_clk root delay on extracted wires
 # The clock tree stage chooses the chain on estimated wires, which misjudge the long pix_clk tree and the small cfg_clk
@@ -82,8 +88,7 @@ if {[llength $removed]} {
     puts "detail_route: took [lindex $cell 0] ([lindex $cell 1]) out of the cfg_clk root"
   }
   global_route -end_incremental
-  detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-    {*}[extra_options detailed_route]
+  route_pass
   check_antennas -report_file $folder/antenna.rpt
   set gaps [extracted_gaps]
 }
@@ -138,15 +143,7 @@ if {$grade == 125} {
     }
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-      {*}[extra_options detailed_route]
-    check_antennas -report_file $folder/antenna.rpt
-    if {[ant::antenna_violation_count] > 0} {
-      repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-      detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
-        {*}[extra_options detailed_route]
-      check_antennas -report_file $folder/antenna.rpt
-    }
+    route_mending_antennas
   }
 }
 

@@ -507,14 +507,14 @@ if {$grade == 125} {
 # top-left corners of SHORT2 and SHORT4 (x 1,300 to 1,450 um and 2,456 to 2,511 um, the centre strip's whole height),
 # and lane 2's late merge paths, placed in that column, were routed 4 to 6 times their distance. The placer keeps the
 # two columns at half density, so that this logic stands beside them. In layout G8 the worst slack after routing went
-# from -0.280 to -0.044 ns, while the overflow, most of it wires that only cross the columns, grew from 201 to 648
-# tracks, with no violation after detailed routing.
+# from -0.280 to -0.044 ns, while the overflow after repair, most of it wires that only cross the columns, grew from 201
+# to 581 tracks, with no violation after detailed routing.
 if {$grade == 125} {
   set mouth_density 50
   foreach slot {SHORT2 SHORT4} {
     set x0 [expr {[[[dict get $macros $slot] getBBox] xMin] / double($dbu)}]
-    set blockage [create_blockage -region [list [expr {$x0 - 20}] $south_top [expr {$x0 + 120}] $north_y] \
-      -max_density $mouth_density]
+    create_blockage -region [list [expr {$x0 - 20}] $south_top [expr {$x0 + 120}] $north_y] \
+      -max_density $mouth_density
     puts [format "floorplan: channel mouth at %s, density up to %d%% in (%.1f %.1f) to (%.1f %.1f)" $slot \
       $mouth_density [expr {$x0 - 20}] $south_top [expr {$x0 + 120}] $north_y]
   }
