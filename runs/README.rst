@@ -801,6 +801,17 @@ without fill, taps and decap cells.
      - 0
      - 653,462
      - ``g125-closure.rst``
+   * - R13a
+     - ``d22f227``, all four levels (clean checkout)
+     - Layouts final; sign-offs stopped, revision B's by the kernel (out of
+       memory with four side by side)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Releases (release 1.3)
    * - S26
      - ``1490a1e``, grade (G10, clean checkout)
      - Whole sign-off, PASS
