@@ -483,7 +483,9 @@ sign-offs S24 and S25 are recorded in ``runs/g125-closure.rst``.
      - The register block gets three spare groups, at the centroids of its read
        data, status and write address registers.
      - Floorplan check's spare items on G10 (32 of 32 items, reach 276.6 um);
-       ``make trial-a1-125``: A1's change connects on G10's spares with every
-       new path at +1.225 ns of setup or more at ss and +0.197 ns of hold at ff
-       on placement estimates, but routing stops on a spare output shut in by
-       held wiring (DRT-0073), so no routed figure exists; listed as open
+       ``make trial-a1-125`` (run T2): A1's change connects on G10's spares and
+       routes clean on met1 to met3. The read path holds (+0.505 ns at ss on the
+       flow's extraction) and so do the clear and every lane's event register,
+       but the sticky register misses by -0.681 ns and released held nets by up
+       to -2.337 ns, since the centre strip has no free horizontal track; listed
+       as open (``runs/g125-closure.rst``)

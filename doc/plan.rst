@@ -505,8 +505,9 @@ Revision A1 is the first metal fix of revision A. It adds ``STATUS`` bit 3,
 on which the beat leaves ``rep_out``, ORs the four events into a sticky bit in the
 pixel-side registers, reads that bit like bits 0 to 2 and clears it one edge later.
 
-The fix is mapped by hand onto the spares (``eco/reva1/connect.tcl``), found by
-query from the registers and cells it taps. Each lane's event register and its two
+The fix is mapped by hand onto the spares (``eco/reva1/fix.tcl``, given revision
+A's taps and planner by ``eco/reva1/connect.tcl``), found by query from the
+registers and cells it taps. Each lane's event register and its two
 gates come from the group nearest the lane's output stage. The sticky bit sits in
 the centre-strip group nearest the middle of the die, on the register block's side,
 so no event travels more than about 2.1 mm, and its next state (OR of the events,
@@ -626,4 +627,8 @@ after the gates of a typical fix, and at ss a 4x buffer drives 600 um of met2 an
 met3 in about 0.4 ns with a slew under 0.6 ns, so two hops of 300 um to and from a
 group fit. The register block's paths, which had the least slack in revision A1's
 fix, get groups of their own beside their registers. The trial mapping of A1's
-change onto the grade was not run, so these figures are estimates, not results.
+change onto the grade's routed layout (run T2, ``runs/g125-closure.rst``) bore out
+the register block's groups (the read path at +0.505 ns at ss after routing), but
+found the centre strip's horizontal tracks on met1 and met3 full: a 594 um hop
+along the strip routed as 2.6 mm, and the sticky register missed by -0.681 ns. On
+this layout the spares give a fix its cells, not its tracks along the strip.

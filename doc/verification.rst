@@ -395,7 +395,8 @@ Each of the project's own checks was run once on a bad input and failed.
      - A net list missing one stripped net, an unknown net name, and a fill shape
        over a held wire each stopped the stage
    * - New paths and limits of revision A1
-     - ``eco/reva1/connect.tcl``, ``eco/reva1/final.tcl`` (in ``make reva1``)
+     - ``eco/reva1/fix.tcl`` by ``eco/reva1/connect.tcl``, ``eco/reva1/final.tcl``
+       (in ``make reva1``)
      - Real inputs during the fix's development: four new paths at -3.3 to
        -4.0 ns on estimates stopped the connect stage, and five slew and one
        capacitance violations on extracted wires stopped the final stage

@@ -2,7 +2,8 @@
 # Makefile after flow/flow.mk and eco/reva1.mk
 #
 # The stages are revision A1's, on a copy of the grade's final database in a folder of its own. Only the connect stage
-# has a copy of its own (eco/g125_a1/connect.tcl), because the grade's synthesis names the tapped gates differently.
+# has a script of its own (eco/g125_a1/connect.tcl), which finds the tapped nets by function, since the grade's synthesis
+# names them differently, and gives revision A1's change (eco/reva1/fix.tcl) the corrected repeater planner.
 
 TRIAL_A1_BASE ?= $(SBR_ROOT)/build/sbr_125
 TRIAL_A1_BUILD ?= $(SBR_ROOT)/build/sbr_125_a1
@@ -27,7 +28,7 @@ $(TRIAL_A1_BUILD)/start/sbr.odb: $(TRIAL_A1_BUILD)/start/inputs.sha256
 
 # Connect
 $(TRIAL_A1_BUILD)/connect/inputs.sha256: $(TRIAL_A1_COMMON) $(SBR_ROOT)/eco/g125_a1/connect.tcl \
-    $(TRIAL_A1_BUILD)/start/sbr.odb FORCE
+    $(SBR_ROOT)/eco/reva1/fix.tcl $(TRIAL_A1_BUILD)/start/sbr.odb FORCE
 	$(stamp_inputs)
 $(TRIAL_A1_BUILD)/connect/sbr.odb: $(TRIAL_A1_BUILD)/connect/inputs.sha256
 	@rm -f $@

@@ -852,6 +852,26 @@ without fill, taps and decap cells.
      - 0
      - 626,774
      - ``reva-signoff.rst``
+   * - T1
+     - ``d22f227``, trial of revision A1's fix on the grade (G10)
+     - Routing of the changed nets, stopped (DRT-0073)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``g125-closure.rst``
+   * - T2
+     - after release 1.3, trial of revision A1's fix on the grade (G10)
+     - Final, failed (75 slew and 16 capacitance violations)
+     - -2.337
+     - -109.844
+     - +0.056
+     -
+     - 0
+     -
+     - ``g125-closure.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

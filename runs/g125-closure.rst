@@ -365,36 +365,90 @@ Trial of revision A1's fix
 --------------------------
 
 ``make trial-a1-125`` maps revision A1's change onto a copy of the grade's routed
-database, in ``build/sbr_125_a1``, and is not released. Its connect script is a
-copy of revision A1's that finds four taps by their logic function, because the
-grade's synthesis names those gates differently, and plans repeaters with the
-lane-zone rule checked against the hop's start. With revision A1's planner, which
-checks the rule against the best candidate so far, lane 0 hopped from the south
-strip into the centre strip and took the buffer that lane 1 needed, and connect
-stopped (``runs/reva1-fix.rst`` lists the weakness).
+database, in ``build/sbr_125_a1``, and is not released. The change itself is
+``eco/reva1/fix.tcl``, the same script as revision A1's; the grade's connect script
+(``eco/g125_a1/connect.tcl``) finds the four taps that the grade's synthesis names
+differently by their logic function, and picks the corrected repeater planner,
+which checks the lane-zone rule against the hop's start and prefers a hop after
+which the target lies within the new repeater's reach. With revision A1's planner,
+lane 0 hopped from the south strip into the centre strip and took the buffer that
+lane 1 needed, and connect stopped (``runs/reva1-fix.rst`` lists the weakness).
 
-On G10 connect passes: 51 spare cells, 86 nets changed, no slew or capacitance
-violation on placement estimates. The new paths on placement estimates:
+Run T1 (commit ``d22f227``, layout G10). Connect passed: 51 spare cells, 86 nets
+changed, every new path +1.225 ns of setup or more at ss and +0.197 ns of hold or
+more at ff on placement estimates. The routing stage then stopped on
+``spare_centre_07_inv_1/Y``: net4409 runs met1, met2 and two via1 cuts straight over
+that output pin, and since the net also has met4 wiring the routing stage may not
+release it, so the router found no access point (DRT-0073).
+
+Run T2 (this commit's scripts, layout G10). Two changes to the corrected planner,
+each at T1's cause:
+
+* Spares whose output pin the held, unreleasable wiring shuts in count as taken.
+  The check walks every wired net; a net with wire on met4 or above, or a clock
+  net, counts, and its li1, mcon, met1 and via1 shapes, widened by met1's spacing
+  of 0.14 um, cover stretches of each spare output pin. A pin with no free stretch
+  of 0.29 um (a contact's met1 pad) is shut in. Nine spares were, among them
+  ``spare_centre_07_inv_1``. A first form that counted any overlap took 29 spares
+  and left no centre group complete for the sticky register.
+* With ``spare_centre_07``'s inverter pair gone, lane 2's event took that group's
+  buffer and lane 3's event then found no repeater within 600 um of
+  ``spare_centre_08``. The corrected planner now takes every lane's gates first and
+  then carries the events longest first: lane 3 (4 buffers, through
+  ``spare_centre_11``, ``_09``, ``_07``), lane 0 (through the south strip and lane
+  zone 1), lane 2 (``spare_lane2_00``, ``_02``, ``spare_centre_06``), lane 1.
+
+Revision A1's mode of the same script (``fix_planner revision_a1``) does neither,
+and its connect stage writes the same DEF, netlist, patch list and new-path
+figures as release 1.3's, byte for byte (checked on a copy of the release's
+revision A1 start database).
+
+T2 connected (50 spare cells, 86 nets changed, new paths +1.225 ns or more at ss
+on placement estimates) and routed: the routing stage released 164 held nets
+beside the spare outputs and 334 more in three rounds at its violations, and ended
+with no violation. The final stage found 0 DRC violations, 0 antenna violations, 0
+unrouted nets, no cell moved, added or removed, and the wire comparison with G10
+passed (514 nets rerouted, met4 and via3 only removed: 59 and 36 shapes of the
+changed nets' old wiring). It then stopped on the SDC's limits: 75 slew and 16
+capacitance violations on the flow's extraction. Timing on the flow's extraction:
 
 .. code-block:: text
 
-   endpoint                                 setup ss   hold ff
-   spare_centre_05_flop_0/D (sticky bit)       2.269     0.432
-   spare_south_00_flop_0/D (lane 0 event)      3.154     0.197
-   spare_lane1_00_flop_0/D                     3.101     0.233
-   spare_lane2_00_flop_0/D                     2.632     0.293
-   spare_lane3_00_flop_0/D                     2.242     0.261
-   spare_regs_00_flop_0/D (clear)              1.984     0.332
-   u_regs.u_pixel.read_data[3]/D               1.225     0.592
+   endpoint                                 setup ss (estimate)   hold ff
+   spare_centre_05_flop_0/D (sticky bit)     -0.681  (+2.529)      0.449
+   spare_south_00_flop_0/D (lane 0 event)    +2.109  (+3.154)      0.140
+   spare_lane1_00_flop_0/D                   +2.046  (+3.101)      0.255
+   spare_lane2_00_flop_0/D                   +1.567  (+2.632)      0.303
+   spare_lane3_00_flop_0/D                   +1.245  (+2.242)      0.237
+   spare_regs_00_flop_0/D (clear)            +1.802  (+1.984)      0.326
+   u_regs.u_pixel.read_data[3]/D             +0.505  (+1.225)      0.564
 
-The routing stage then stops on ``spare_centre_07_inv_1/Y``, which the held
-wiring shuts in (DRT-0073), so the trial has no routed timing, DRC or wire
-comparison. The register block's new groups served the clear (``spare_regs_00``,
-``spare_regs_01``) and the read path. Releasing the held nets around that output,
-as revision A1's routing does for its groups, is the next step.
+   whole layout: 111 setup endpoints fail at ss, worst -2.337 ns, TNS -109.844 ns;
+   no hold endpoint fails at ff, worst +0.056 ns (G10 on the same extraction:
+   worst -0.044 ns, one endpoint)
+
+Cause, read from the routed wires: the centre strip's horizontal tracks on met1
+and met3 are full (the grade's global route overflows there, up to two tracks a
+gcell), and with met4 held the changed nets cannot climb over them.
+``saturated_event3_far_r3``, the 594 um hop from ``spare_centre_09`` to
+``spare_centre_07``, routed as 2.6 mm of met1 and met2 round the strip through the
+input band (0.466 pF, 1.95 ns of slew at ss): the buffers on either end of that
+hop take 1.62 and 2.33 ns, most of the 3.2 ns that the sticky register's path lost
+against its estimate. The released held nets detour the same way:
+``gen_lane[2].u_lane.u_reconstruct.long_s3[24]``, released beside a spare output,
+came back with 0.481 pF and 3.7 ns of slew, and lane 2's ``deviation_s4``
+endpoints behind it fail by up to 2.337 ns.
+
+So the grade's spares give the fix its cells, but a metal fix on met1 to met3 that
+runs along the centre strip does not fit the grade's routed layout. The trial
+stays unreleased with these figures. What would be tried next: a planner that
+costs each hop by the global route's free tracks along it (the south strip carried
+lane 0's event at +2.109 ns), and in the grade's floorplan, horizontal tracks left
+free in the centre strip for fixes.
 
 Not run
 -------
 
 The first layout's bins were not rebuilt on this machine (G1's build is gone).
-The trial of revision A1's fix did not reach a routed layout (above).
+The trial of revision A1's fix had no sign-off run and no hand-off views; it
+misses timing on the flow's extraction (above) and is not released.

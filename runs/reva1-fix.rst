@@ -3,7 +3,8 @@ Revision A1, the metal fix (F1)
 
 Revision A1 adds ``STATUS`` bit 3, ``SATURATED``, to revision A's layout by
 reconnecting spare cells and rerouting the changed nets. The stages are
-``eco/reva1/connect.tcl``, ``eco/reva1/route_held.tcl`` with ``scripts/splice_def.py``,
+``eco/reva1/connect.tcl`` (which runs the change in ``eco/reva1/fix.tcl`` with
+revision A's taps), ``eco/reva1/route_held.tcl`` with ``scripts/splice_def.py``,
 and ``eco/reva1/final.tcl`` (``make reva1``). Run F1 is that of commit ``0efe3f2`` on
 layout A30. The earlier tries are at the end.
 
@@ -62,13 +63,18 @@ series every 300 um, and no hop joins the south strip to the bands north of the
 south macros except through a lane zone.
 
 A weakness found after release 1.2, while the fix was tried on the 125 MHz grade:
-the repeater planner of ``eco/reva1/connect.tcl`` checks that lane-zone rule
-against the best candidate found so far, not against the group the hop starts
-from, so the script does not enforce it. Whether one of this fix's hops breaks the
-rule was not checked; every net of the fix meets the SDC's slew and capacitance
-limits at sign-off (run S23). The grade's trial copy checks the rule against the
-hop's start (``runs/g125-closure.rst``). Revision A1's script and layout are left
-as released.
+revision A1's repeater planner checks that lane-zone rule against the best
+candidate found so far, not against the group the hop starts from, so the script
+does not enforce it. Two of this fix's hops break the rule: lane 0's event from
+``spare_south_00`` to ``spare_centre_00`` and lane 3's from ``spare_south_07`` to
+``spare_centre_11`` (the connect stage's log after release 1.3, which names each
+repeater's group). Their nets reach the next buffer at 0.636 and 0.639 ns of slew
+at ss on the flow's extraction of F1, and every net of the fix meets the SDC's
+slew and capacitance limits at sign-off (run S23). The corrected planner, which
+the grade's trial uses (``eco/reva1/fix.tcl``, ``fix_planner corrected``), checks
+the rule against the hop's start (``runs/g125-closure.rst``). Revision A1's mode
+of the script and its layout are left as released: its connect stage writes the
+same DEF, byte for byte.
 
 Nets rerouted and layers changed
 --------------------------------
