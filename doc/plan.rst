@@ -627,7 +627,7 @@ after the gates of a typical fix, and at ss a 4x buffer drives 600 um of met2 an
 met3 in about 0.4 ns with a slew under 0.6 ns, so two hops of 300 um to and from a
 group fit. The register block's paths, which had the least slack in revision A1's
 fix, get groups of their own beside their registers. The trial mapping of A1's
-change onto the grade's routed layout (run T2, ``runs/g125-closure.rst``) bore out
+change onto the grade's routed layout (run M2, ``runs/g125-closure.rst``) bore out
 the register block's groups (the read path at +0.505 ns at ss after routing), but
 found the centre strip's horizontal tracks on met1 and met3 full: a 594 um hop
 along the strip routed as 2.6 mm, and the sticky register missed by -0.681 ns. On

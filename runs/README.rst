@@ -852,7 +852,7 @@ without fill, taps and decap cells.
      - 0
      - 626,774
      - ``reva-signoff.rst``
-   * - T1
+   * - M1
      - ``d22f227``, trial of revision A1's fix on the grade (G10)
      - Routing of the changed nets, stopped (DRT-0073)
      -
@@ -862,8 +862,8 @@ without fill, taps and decap cells.
      -
      -
      - ``g125-closure.rst``
-   * - T2
-     - after release 1.3, trial of revision A1's fix on the grade (G10)
+   * - M2
+     - ``c1fb01c``, trial of revision A1's fix on the grade (G10)
      - Final, failed (75 slew and 16 capacitance violations)
      - -2.337
      - -109.844

@@ -374,15 +374,15 @@ which the target lies within the new repeater's reach. With revision A1's planne
 lane 0 hopped from the south strip into the centre strip and took the buffer that
 lane 1 needed, and connect stopped (``runs/reva1-fix.rst`` lists the weakness).
 
-Run T1 (commit ``d22f227``, layout G10). Connect passed: 51 spare cells, 86 nets
+Run M1 (commit ``d22f227``, layout G10). Connect passed: 51 spare cells, 86 nets
 changed, every new path +1.225 ns of setup or more at ss and +0.197 ns of hold or
 more at ff on placement estimates. The routing stage then stopped on
 ``spare_centre_07_inv_1/Y``: net4409 runs met1, met2 and two via1 cuts straight over
 that output pin, and since the net also has met4 wiring the routing stage may not
 release it, so the router found no access point (DRT-0073).
 
-Run T2 (this commit's scripts, layout G10). Two changes to the corrected planner,
-each at T1's cause:
+Run M2 (commit ``c1fb01c``, layout G10). Two changes to the corrected planner,
+each at M1's cause:
 
 * Spares whose output pin the held, unreleasable wiring shuts in count as taken.
   The check walks every wired net; a net with wire on met4 or above, or a clock
@@ -403,7 +403,7 @@ and its connect stage writes the same DEF, netlist, patch list and new-path
 figures as release 1.3's, byte for byte (checked on a copy of the release's
 revision A1 start database).
 
-T2 connected (50 spare cells, 86 nets changed, new paths +1.225 ns or more at ss
+M2 connected (50 spare cells, 86 nets changed, new paths +1.225 ns or more at ss
 on placement estimates) and routed: the routing stage released 164 held nets
 beside the spare outputs and 334 more in three rounds at its violations, and ended
 with no violation. The final stage found 0 DRC violations, 0 antenna violations, 0
