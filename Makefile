@@ -33,12 +33,17 @@ include tools/bench_l2.mk
 # with the settings that they pass to the synthesis script.
 L2_BUILD := build/sbr_l2
 G125_BUILD := build/sbr_125
-SYNTH_RUNS := $(BUILD)/synth $(BUILD)/units $(L2_BUILD)/synth $(L2_BUILD)/units $(G125_BUILD)/synth
+G125_FIRST_BUILD := build/sbr_125_first
+SYNTH_RUNS := $(BUILD)/synth $(BUILD)/units $(L2_BUILD)/synth $(L2_BUILD)/units $(G125_BUILD)/synth \
+  $(G125_FIRST_BUILD)/synth
 
 SYNTH_SETTINGS :=
 SYNTH_SDC := constraints/sbr_func.sdc
 $(CURDIR)/$(G125_BUILD)/synth/%: SYNTH_SDC := constraints/sbr_125_func.sdc
 $(CURDIR)/$(G125_BUILD)/synth/sbr.v: SYNTH_SETTINGS := SBR_GRADE=125 SBR_SDC=constraints/sbr_125_func.sdc SBR_SYNTH_MARGIN=1.0
+# The grade's first layout: the frozen RTL at 8.0 ns with no margin
+$(CURDIR)/$(G125_FIRST_BUILD)/synth/%: SYNTH_SDC := constraints/sbr_125_func.sdc
+$(CURDIR)/$(G125_FIRST_BUILD)/synth/sbr.v: SYNTH_SETTINGS := SBR_SDC=constraints/sbr_125_func.sdc
 $(CURDIR)/$(BUILD)/units/sbr.v: SYNTH_SETTINGS := SBR_KEEP_MODULES=1
 $(CURDIR)/$(L2_BUILD)/synth/sbr.v: SYNTH_SETTINGS := SBR_LANES=2
 $(CURDIR)/$(L2_BUILD)/units/sbr.v: SYNTH_SETTINGS := SBR_LANES=2 SBR_KEEP_MODULES=1
@@ -81,6 +86,19 @@ G125_MAKE = $(MAKE) THREADS=$(G125_THREADS) SBR_BUILD=$(CURDIR)/$(G125_BUILD) SB
   xprop-125 path-bins-125
 $(G125_STAGES:%=%-125): %-125:
 	$(G125_MAKE) $*
+
+# The grade's first layout, through placement: the frozen RTL synthesized at 8.0 ns with no margin, on revision A's
+# floorplan, spares and outline, with scan flops, clock gates, OCV and uncertainty in; its setup endpoints binned
+G125_FIRST_MAKE = $(MAKE) THREADS=$(G125_THREADS) SBR_BUILD=$(CURDIR)/$(G125_FIRST_BUILD) \
+  SBR_NETLIST=$(CURDIR)/$(G125_FIRST_BUILD)/synth/sbr.v SBR_GRADE=125 SBR_FIRST_LAYOUT=1 \
+  SBR_FUNC_SDC=$(CURDIR)/constraints/sbr_125_func.sdc
+.PHONY: first-layout-125
+first-layout-125:
+	$(G125_FIRST_MAKE) placement
+	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(G125_FIRST_BUILD) SBR_GRADE=125 SBR_FIRST_LAYOUT=1 BINS_STAGE=place \
+	  $(PNR_RUN) flow/path_bins.tcl > $(G125_FIRST_BUILD)/place/path_bins.log 2>&1 \
+	  || { tail -5 $(G125_FIRST_BUILD)/place/path_bins.log; exit 1; }
+	@cat $(G125_FIRST_BUILD)/place/path_bins.txt
 
 # Checks of the grade, the same as revision A's on the grade's own folder
 early-125: placement-125

@@ -458,7 +458,7 @@ foreach lane {0 1 2 3} {x0 x1} $zone_edges {
 # margin left for the wire to wherever the placer put it (-0.32 ns in the grade's first layout, 1.9 mm from its pin).
 # Both synchronizers are held beside their pins on the west edge, and their outputs are timed from there like any
 # other register's.
-if {$grade == 125} {
+if {$grade_plan == 125} {
   set sync_cells {}
   foreach inst [$block getInsts] {
     if {[is_register $inst] && [regexp {^u_(pix|cfg)_reset_sync[./]} [$inst getName]]} {
@@ -483,7 +483,7 @@ if {$grade == 125} {
 # wires. Each lane's stage-1 registers are held in the centre strip above its own lane zone during global placement,
 # so that each lane runs as one column from there down to its output registers. Lane 0's anchor starts 30 um in,
 # clear of the reset synchronizers' region at the west edge.
-if {$grade == 125} {
+if {$grade_plan == 125} {
   foreach lane {0 1 2 3} {x0 x1} $zone_edges {
     set anchor_cells {}
     set pattern [format {^gen_lane\\?\[%d\\?\][./]u_lane[./](long|short)_s1} $lane]
@@ -509,7 +509,7 @@ if {$grade == 125} {
 # two columns at half density, so that this logic stands beside them. In layout G8 the worst slack after routing went
 # from -0.280 to -0.044 ns, while the overflow after repair, most of it wires that only cross the columns, grew from 201
 # to 581 tracks, with no violation after detailed routing.
-if {$grade == 125} {
+if {$grade_plan == 125} {
   set mouth_density 50
   foreach slot {SHORT2 SHORT4} {
     set x0 [expr {[[[dict get $macros $slot] getBBox] xMin] / double($dbu)}]

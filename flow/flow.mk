@@ -7,6 +7,7 @@ SBR_ROOT ?= $(CURDIR)
 SBR_BUILD ?= $(SBR_ROOT)/build/sbr
 SBR_NETLIST ?= $(SBR_BUILD)/synth/sbr.v
 SBR_GRADE ?= 110
+SBR_FIRST_LAYOUT ?= 0
 SBR_FUNC_SDC ?= $(SBR_ROOT)/constraints/sbr_func.sdc
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
@@ -16,7 +17,7 @@ SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 LAYOUT_VIEWS := $(SBR_BUILD)/views/$(SRAM).lef $(SBR_BUILD)/views/$(SRAM).lib
 LAYOUT_COMMON := $(SBR_ROOT)/flow/setup.tcl $(SBR_FUNC_SDC) $(LAYOUT_VIEWS) $(wildcard $(PNR_HOOKS))
 
-export SBR_BUILD SBR_NETLIST SBR_GRADE PNR_HOOKS
+export SBR_BUILD SBR_NETLIST SBR_GRADE SBR_FIRST_LAYOUT PNR_HOOKS
 
 .PHONY: floorplan power_grid placement clock_tree global_route detail_route layout layout_image FORCE
 

@@ -67,6 +67,12 @@ if {[info exists ::env(SBR_GRADE)]} {
   set grade $::env(SBR_GRADE)
 }
 set func_sdc [dict get {110 constraints/sbr_func.sdc 125 constraints/sbr_125_func.sdc} $grade]
+# The grade's own floorplan regions, spare groups and clock-tree side follow grade_plan. The grade's first layout
+# (make first-layout-125, SBR_FIRST_LAYOUT=1) times the grade on revision A's plan, and so leaves them out.
+set grade_plan $grade
+if {[info exists ::env(SBR_FIRST_LAYOUT)] && $::env(SBR_FIRST_LAYOUT)} {
+  set grade_plan 110
+}
 
 # Constraints
 # The flow times the functional mode with scan_en and scan_mode free, so that shift paths also get hold repair. The shift
@@ -102,7 +108,7 @@ proc worst_gap {gaps} {
 # pix_clk at both corners, because its tightest paths between the clocks are the commands from cfg_clk to pix_clk.
 proc gap_cost {gaps} {
   set cost [worst_gap $gaps]
-  if {$::grade == 125 && [tcl::mathfunc::min {*}$gaps] < 0} {
+  if {$::grade_plan == 125 && [tcl::mathfunc::min {*}$gaps] < 0} {
     set cost [expr {$cost + 1.0}]
   }
   return $cost

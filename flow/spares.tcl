@@ -129,7 +129,7 @@ set register_cells [cell_centres u_regs.*]
 if {[llength $register_cells] < 100} {
   error "spares: only [llength $register_cells] placed register block cells"
 }
-if {$grade == 125} {
+if {$grade_plan == 125} {
   foreach pattern {u_regs.read_data_* u_regs.u_pixel.status* u_regs.write_address*} {
     set cells [cell_centres $pattern]
     if {![llength $cells]} {
