@@ -791,6 +791,16 @@ without fill, taps and decap cells.
      - 0
      - 
      - ``g125-closure.rst``
+   * - G11
+     - ``e23071c``, grade's first layout rebuilt (frozen RTL, revision A's plan)
+     - Placement
+     - -0.657
+     - -14.094
+     - +0.056
+     -
+     -
+     -
+     - ``g125-closure.rst``
    * - S25
      - ``38879fc``, grade (G10)
      - Whole sign-off, PASS

@@ -1,5 +1,5 @@
-125 MHz grade: closure runs G1 to G6 and sign-off S24
-=====================================================
+125 MHz grade: closure runs G1 to G11, sign-offs S24 and S25, trials M1 and M2
+==============================================================================
 
 The grade runs revision A's design with pix_clk at 8.0 ns and cfg_clk at
 16.0 ns on revision A's outline, pins and macro rows. Layout G4 missed setup at
@@ -39,6 +39,47 @@ global route (TNS -23.1, 22 tracks of overflow) and -0.437 ns final (TNS
 the wires (1 to 2 ns against a best of 0.03 to 0.3 ns, with detours), in the
 fanout trees of the weight and ratio registers (about 1.5 ns), and in about
 0.2 ns of adverse skew.
+
+The first layout rebuilt (G11)
+------------------------------
+
+``make first-layout-125`` rebuilds a first layout from committed files, in
+``build/sbr_125_first``: the frozen RTL (no ``SBR_GRADE`` define) synthesized
+against the grade's SDC with no margin (47,072 cells), placed on revision A's
+floorplan, spare groups and outline (``SBR_FIRST_LAYOUT=1`` leaves out the
+grade's placement regions, channel mouths and register-block spare groups), with
+scan flops, clock gates, OCV and uncertainty in, and its setup endpoints binned
+at ss on placement estimates by ``flow/path_bins.tcl``. Run G11 (commit
+``e23071c``): worst -0.657 ns, TNS -14.094 ns after placement, where G1 read
+-0.299 ns; G1's flow state is held by no commit, so the two differ by whatever
+changed in revision A's flow and in synthesis since. G10, the grade's final
+layout, reads +0.020 ns at the same stage.
+
+.. code-block:: text
+
+   bin (G11, placement, setup at ss)   worst   failing  within 0.3 ns
+   lane.u_consistency stage 4          -0.657      15       44
+   lane.u_merge stage 4                -0.543       7       28
+   lane.u_reconstruct stage 2          -0.444      50      226
+   lane.u_clip_detect stage 2          -0.278       3        3
+   lane.u_merge stage 7                -0.145       4       52
+   lane.u_reconstruct stage 3          -0.066       2       21
+   lane.u_merge stage 8                -0.059       1       14
+   lane.u_consistency stage 5          +0.039       0        9
+   cfg_clk to pix_clk                  +0.276       0        1
+   interface ports (pixel in, out, AXI)   none within 0.3 ns
+
+   crossings and resets (G11, placement)
+   setup    cfg_clk to pix_clk    +0.276   hold  +0.219
+   setup    pix_clk to cfg_clk    +3.366   hold  +0.287
+   pix_rst_n  recovery +1.541, removal +0.803
+   cfg_rst_n  recovery +11.588, removal +0.108
+   synchronized pix_rst_n to its registers, setup +0.626
+
+The worst paths of each bin are in ``path_bins.txt`` of the build. As in G1, the
+lanes' multiply and compare stages (reconstruct stage 2, consistency and merge
+stage 4, merge stage 7) hold the failing endpoints; every other unit, the ports
+and both resets stay above +0.3 ns at placement.
 
 Changes and their runs
 ----------------------
@@ -449,6 +490,7 @@ free in the centre strip for fixes.
 Not run
 -------
 
-The first layout's bins were not rebuilt on this machine (G1's build is gone).
+G1's own build is gone; its figures above are as read at the time, and G11 is
+the first layout rebuilt from committed files, through placement only.
 The trial of revision A1's fix had no sign-off run and no hand-off views; it
 misses timing on the flow's extraction (above) and is not released.
