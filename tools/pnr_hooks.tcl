@@ -17,7 +17,15 @@ set ::pnr_options(repair_timing_hold) {-hold_missed_only}
 # Repair on extracted parasitics after detailed routing, with its own routing and antenna passes
 # Its hold repair gets the same option as the earlier stages. Without it, 5 ends under 0.05 ns in layout L7 took 1,152
 # buffers.
+#
+# The 125 MHz grade's routed repair left one endpoint at -0.043 ns in layout G10 and took its second round back: with
+# 31.5% of the cells' area free, the tool priced 1% of the period at 2.7% of area there and stopped. The tool gives 10
+# to 30% of area for 1% of period where the core has room. At 10 (layout G12) the repair stopped at -0.006 ns, pricing
+# the period at 7.6%; at 30 (layout G13) it ended at +0.081 ns with no failing endpoint.
 proc ::pnr_hook::after_route {} {
+  if {$::grade == 125} {
+    set_opt_config -area_per_period 30
+  }
   repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 -hold_args $::pnr_options(repair_timing_hold) \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
