@@ -791,6 +791,26 @@ without fill, taps and decap cells.
      - 0
      - 
      - ``g125-closure.rst``
+   * - G12
+     - ``e23071c`` with the routed repair's price at 10%, grade
+     - Final, rejected
+     - -0.008
+     - -0.008
+     - +0.052
+     - 581
+     - 0
+     -
+     - ``g125-closure.rst``
+   * - G13
+     - ``ae0e08c``, grade
+     - Final
+     - +0.076
+     - 0
+     - +0.052
+     - 581
+     - 0
+     -
+     - ``g125-closure.rst``
    * - G11
      - ``e23071c``, grade's first layout rebuilt (frozen RTL, revision A's plan)
      - Placement

@@ -149,6 +149,27 @@ Changes and their runs
      - G8 with that slew repair held to the nets within 5% of the limit
      - -0.044 / -0.044, hold +0.052
      - best layout; signed off as S25
+   * - G12
+     - G10 with the repair after routing pricing 1% of the period at 10% of
+       area (commit ``e23071c`` with that setting)
+     - -0.008 / -0.008, hold +0.052
+     - rejected: the repair's first round reached -0.006 ns and its second
+       was taken back for too little gain, pricing the period at 7.6%
+   * - G13
+     - G10 with that price at 30% (commit ``ae0e08c``)
+     - +0.076 / 0, hold +0.052
+     - best layout; flow gate's setup item passes; signed off as S30
+
+G6 had tried a price of 20% in the repair after routing on G4 and found no step
+that gained. On G10, whose lane 2 merge logic G8 had taken out of the detours, the
+repair stopped at -0.043 ns with one endpoint failing and said why: with 31.5% of
+the cells' area free it priced 1% of the period at 2.7% of area and took its
+second round back (RSZ-9933). The tool gives 10 to 30% where the core has room.
+At 10% (G12) the first round reached -0.006 ns and the second was again taken
+back; at 30% (G13) three rounds were kept, ending at +0.081 ns with no failing
+endpoint and hold at +0.051 ns, and the final stage reads +0.076 ns. The repair
+changed a few cells on the failing paths (G13 has one instance fewer than G10);
+global routing is the same as G10's, so the overflow stays 632 and 581.
 
 G4 went from +0.144 ns placed to +0.534 ns after the tree, -1.914 ns on global
 routes before repair, -0.435 ns after it and -0.280 ns final. It takes 4.3
@@ -281,6 +302,30 @@ endpoints within +0.3 ns:
 The clock report on G10 gives pix_clk spreads of 0.454 ns at ss and 0.221 ns at
 ff (G4: 0.275 and 0.158), and cfg_clk's mean arrival 0.203 ns (ss) and 0.153 ns
 (ff) ahead of pix_clk's. G10 takes 7.3 minutes at seven threads.
+
+G13's bins
+----------
+
+From ``flow/path_bins.tcl`` on G13's final stage (flow extraction), setup at ss,
+endpoints within +0.3 ns:
+
+.. code-block:: text
+
+   bin                           worst  failing  within
+   lane.u_merge stage 7          0.076        0      15
+   lane.u_merge stage 4          0.103        0       6
+   lane.u_reconstruct stage 2    0.119        0       8
+   lane.u_merge stage 8          0.153        0       2
+   u_regs                        0.186        0       7
+   setup     cfg_clk to pix_clk     0.420
+   hold      cfg_clk to pix_clk     0.195
+   setup     pix_clk to cfg_clk     3.220
+   hold      pix_clk to cfg_clk     0.367
+   recovery  pix_rst_n              1.892
+   removal   pix_rst_n              0.275
+   recovery  cfg_rst_n             10.402
+   removal   cfg_rst_n              0.120
+   setup     synchronized reset     0.465
 
 Sign-off S24
 ------------
