@@ -483,9 +483,10 @@ sign-offs S24 and S25 are recorded in ``runs/g125-closure.rst``.
      - The register block gets three spare groups, at the centroids of its read
        data, status and write address registers.
      - Floorplan check's spare items on G10 (32 of 32 items, reach 276.6 um);
-       ``make trial-a1-125`` (run M2): A1's change connects on G10's spares and
-       routes clean on met1 to met3. The read path holds (+0.505 ns at ss on the
-       flow's extraction) and so do the clear and every lane's event register,
-       but the sticky register misses by -0.681 ns and released held nets by up
-       to -2.337 ns, since the centre strip has no free horizontal track; listed
-       as open (``runs/g125-closure.rst``)
+       ``make trial-a1-125``: on G10 (run M2) A1's change connects on the
+       spares and routes clean on met1 to met3. The read path holds (+0.505 ns
+       at ss on the flow's extraction) and so do the clear and every lane's
+       event register, but the sticky register misses by -0.681 ns and released
+       held nets by up to -2.337 ns, since the centre strip has no free
+       horizontal track. On G13 (run M3) the routing stops on two shorts against
+       a held net with met4 wiring. Listed as open (``runs/g125-closure.rst``)

@@ -902,6 +902,17 @@ without fill, taps and decap cells.
      - 0
      -
      - ``g125-closure.rst``
+   * - M3
+     - ``ae0e08c``, trial of revision A1's fix on the grade (G13)
+     - Routing of the changed nets, failed (2 shorts against a held net, 3
+       antenna nets)
+     -
+     -
+     -
+     -
+     - 2
+     -
+     - ``g125-closure.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

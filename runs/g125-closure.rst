@@ -5,7 +5,10 @@ The grade runs revision A's design with pix_clk at 8.0 ns and cfg_clk at
 16.0 ns on revision A's outline, pins and macro rows. Layout G4 missed setup at
 ss by 0.147 ns on 13 endpoints in sign-off (S24). Layout G10, with the channel
 mouths held at half density and a slew repair after routing, gave SIGNOFF PASS
-(S25), setup +0.174 ns at ss and hold +0.062 ns at ff.
+(S25), setup +0.174 ns at ss and hold +0.062 ns at ff, but its flow gate read one
+endpoint at -0.044 ns on the flow's extraction. Layout G13, whose repair after
+routing prices the period higher, passes the flow gate's setup item (+0.076 ns)
+and gave SIGNOFF PASS (S30), setup +0.176 ns at ss and hold +0.062 ns at ff.
 
 First layout and its bins (G1)
 ------------------------------
@@ -447,6 +450,72 @@ Interface slack of G10 from ``make handoff-g125`` (``interface_slack_g125.txt``)
    s_axi_* outputs      3.449     0.912     5.581     0.274
    cfg_rst_n           10.393     0.437    11.462     0.122
 
+Sign-off S30
+------------
+
+``make signoff-125`` on G13, commit ``ae0e08c`` (``signoff run signoff/sbr_125.toml
+--record``, 46 minutes, and then the project's own checks), beside the layouts and
+sign-offs of a ``make signoff`` in a clean checkout. G13 was laid out with the
+hook file before its comment took the G12 and G13 figures; the own checks laid it
+out again from the committed file, and the final DEF came out the same, byte for
+byte. Verdict SIGNOFF PASS, 29
+checks passed, none failed; ``frozen``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` do not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S30)
+     - ss
+     - tt
+     - ff
+   * - Setup, functional mode (ns)
+     - +0.176
+     - +2.131
+     - +2.571
+   * - Hold, functional mode (ns)
+     - +0.224
+     - +0.143
+     - +0.062
+   * - Setup, shift mode (ns)
+     - +17.062
+     - +18.131
+     - +18.571
+   * - Hold, shift mode (ns)
+     - +0.224
+     - +0.143
+     - +0.062
+   * - Recovery / removal of the resets (ns)
+     - +1.940 / +0.376
+     - +2.858 / +0.143
+     - +3.261 / +0.105
+
+Other S30 figures: power 245.4 mW at tt on the workload, IR drop 0.74% on VPWR
+(13.2 mV) and 0.66% on VGND (11.9 mV), DRC 0, LVS clean (122,964 instances),
+antennas clean, router clean, clock skew 0.477 ns within pix_clk and port skew
+0.164 ns, clock pin slew 120.6 ps at tt, 61,642 placed cells (49,386 from
+synthesis), cell area 0.654 mm2, die 3.874 mm2 at 83.4% with the macros. Against
+S25 on G10, setup at ss rose from +0.1735 to +0.1763 ns and hold at ss fell from
++0.234 to +0.224 ns; hold at ff stayed at +0.062 ns. The project's own checks on
+G13: floorplan check 32 of 32; equivalence of the routed netlist with the RTL at
+the grade's parameters EQUIVALENT; scan shift through all eight chains; four-state
+reset check; SDC drift check; clock report 4 of 4 (pix_clk spread 0.468 ns at ss
+and 0.226 ns at ff, cfg_clk's mean arrival 0.203 ns and 0.153 ns ahead of
+pix_clk's); flow gate 6 passed with the overflow open in ``signoff/pending``.
+
+Interface slack of G13 from ``make handoff-g125`` (``interface_slack_g125.txt``;
+its resolved SDC is within 1 ps of the table in the plain session):
+
+.. code-block:: text
+
+   port group        ss setup   ss hold  ff setup   ff hold
+   pix_in_*             1.117     0.687     3.156     0.186
+   pix_rst_n            1.904     0.842     3.252     0.274
+   rep_out_*            1.082     0.862     2.965     0.251
+   s_axi_* inputs       3.278     0.450     5.489     0.113
+   s_axi_* outputs      3.449     0.912     5.581     0.274
+   cfg_rst_n           10.393     0.437    11.462     0.122
+
 Trial of revision A1's fix
 --------------------------
 
@@ -525,9 +594,20 @@ against its estimate. The released held nets detour the same way:
 came back with 0.481 pF and 3.7 ns of slew, and lane 2's ``deviation_s4``
 endpoints behind it fail by up to 2.337 ns.
 
-So the grade's spares give the fix its cells, but a metal fix on met1 to met3 that
-runs along the centre strip does not fit the grade's routed layout. The trial
-stays unreleased with these figures. What would be tried next: a planner that
+Run M3 (commit ``ae0e08c``, layout G13, the grade's present layout). Connect
+picked the same 50 cells as on G10, with 12 spares shut in (three more in
+``spare_south_04``), and the new paths read as on G10 on placement estimates
+(+1.225 ns or more at ss, +0.197 ns or more at ff). The routing stage released
+161 held nets beside the spare outputs and 20 more in four rounds, and then
+stopped with two met2 shorts between ``saturated_event1_far_r2`` and net5723 at
+x = 1,249 to 1,265 um, y = 481 to 496 um (lane zone 1 below the register block),
+and three changed nets over the antenna rules. net5723 has met4 wiring, so the
+stage may not release it. M3 has no routed timing.
+
+So the grade's spares give the fix its cells, but a metal fix on met1 to met3
+with met4 held does not fit the grade's routed layout: on G10 it routed but
+detoured round the full centre strip and missed timing, and on G13 it did not
+route. The trial stays unreleased with these figures. What would be tried next: a planner that
 costs each hop by the global route's free tracks along it (the south strip carried
 lane 0's event at +2.109 ns), and in the grade's floorplan, horizontal tracks left
 free in the centre strip for fixes.
@@ -538,4 +618,5 @@ Not run
 G1's own build is gone; its figures above are as read at the time, and G11 is
 the first layout rebuilt from committed files, through placement only.
 The trial of revision A1's fix had no sign-off run and no hand-off views; it
-misses timing on the flow's extraction (above) and is not released.
+misses timing on the flow's extraction on G10 and does not route on G13 (above),
+and is not released.
