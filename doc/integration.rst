@@ -219,7 +219,7 @@ The grade (sign-off level ``sbr-125``) is revision A's design with ``pix_clk`` a
 8.0 ns and ``cfg_clk`` at 16.0 ns, on a layout of its own with revision A's
 outline, pin order, pin layers and macro rows. Its hand-off folder
 ``build/handoff/g125`` holds the same views as a revision's (table above), written
-the same way from layout G10; its constraints are ``constraints/sbr_125_func.sdc``
+the same way from layout G13; its constraints are ``constraints/sbr_125_func.sdc``
 (functional) and revision A's shift-mode SDC, since scan shifts at the same rate.
 The port budgets are revision A's in nanoseconds: 3.6 ns on ``pix_in_*`` and
 ``pix_rst_n``, 3.2 ns on ``rep_out_*``, 9.0 ns on ``s_axi_*``, so they take a
@@ -227,7 +227,7 @@ larger share of the shorter periods. ``cfg_clk`` is ``pix_clk`` divided by two,
 as for the revisions.
 
 Insertion delays from the pins to the registers (``make clock-report-125`` on
-layout G10):
+layout G13):
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +236,8 @@ layout G10):
      - ss, 1.60 V, 100 C
      - ff, 1.95 V, -40 C
    * - ``pix_clk``, 11,769 pins
-     - 5.295 to 5.749 ns, mean 5.457 ns
-     - 2.036 to 2.257 ns, mean 2.168 ns
+     - 5.296 to 5.764 ns, mean 5.457 ns
+     - 2.037 to 2.263 ns, mean 2.168 ns
    * - ``cfg_clk``, 412 pins
      - 5.234 to 5.271 ns, mean 5.254 ns
      - 2.001 to 2.025 ns, mean 2.015 ns
@@ -245,7 +245,7 @@ layout G10):
 ``cfg_clk``'s mean arrival is held ahead of ``pix_clk``'s (by 0.203 ns at ss and
 0.153 ns at ff), so crossings from ``cfg_clk`` to ``pix_clk`` gain that in setup.
 
-Interface slack of layout G10 in ns, worst path of each port group
+Interface slack of layout G13 in ns, worst path of each port group
 (``interface_slack.txt``; the resets' figures are their recovery and removal
 checks):
 
@@ -260,7 +260,7 @@ checks):
    * - ``pix_in_*``
      - 1.117
      - 0.687
-     - 3.159
+     - 3.156
      - 0.186
    * - ``pix_rst_n``
      - 1.904
@@ -268,8 +268,8 @@ checks):
      - 3.252
      - 0.274
    * - ``rep_out_*``
-     - 1.085
-     - 0.863
+     - 1.082
+     - 0.862
      - 2.965
      - 0.251
    * - ``s_axi_*`` inputs
@@ -288,6 +288,6 @@ checks):
      - 11.462
      - 0.122
 
-The grade dissipates 245.4 mW at tt on the bench's workload (sign-off S25), against
+The grade dissipates 245.4 mW at tt on the bench's workload (sign-off S30), against
 the revisions' figure at 110 MHz in the Power section.
 

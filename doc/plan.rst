@@ -613,8 +613,8 @@ from ``cfg_clk`` to ``pix_clk`` then gain the offset in setup and spend it in ho
 and the hold side has margin at ff because the crossing's data path is at least a
 flop and a gate. In layout G4 ``cfg_clk`` arrived 0.136 ns ahead at ss and 0.115 ns
 ahead at ff, setup from ``cfg_clk`` to ``pix_clk`` had +0.238 ns and hold +0.179 ns.
-The registered write decode was therefore not needed. In layout G10, the one
-signed off, ``cfg_clk`` arrives 0.203 ns ahead at ss and 0.153 ns ahead at ff,
+The registered write decode was therefore not needed. In layouts G10 and G13,
+the ones signed off, ``cfg_clk`` arrives 0.203 ns ahead at ss and 0.153 ns ahead at ff,
 and the crossing has +0.420 ns of setup and +0.195 ns of hold (flow extraction;
 ``make clock-report-125`` and ``make path-bins-125``).
 
