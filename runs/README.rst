@@ -882,6 +882,56 @@ without fill, taps and decap cells.
      - 0
      - 626,774
      - ``reva-signoff.rst``
+   * - S30
+     - ``ae0e08c``, grade (G13)
+     - Whole sign-off, PASS
+     - +0.176
+     - 0
+     - +0.062
+     - 632 (581 after repair)
+     - 0
+     - 653,664
+     - ``g125-closure.rst``
+   * - S31
+     - ``ae0e08c``, grade (G13, clean checkout)
+     - Whole sign-off, PASS
+     - +0.176
+     - 0
+     - +0.062
+     - 632 (581 after repair)
+     - 0
+     - 653,664
+     - ``g125-closure.rst``
+   * - S32
+     - ``ae0e08c`` (A30, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     - 3 (3 after repair)
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
+   * - S33
+     - ``ae0e08c``, revision B (E6, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.074
+     -
+     - 0
+     - 626,034
+     - ``reva-signoff.rst``
+   * - S34
+     - ``ae0e08c``, revision A1 (F1, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     -
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
    * - M1
      - ``d22f227``, trial of revision A1's fix on the grade (G10)
      - Routing of the changed nets, stopped (DRT-0073)

@@ -503,6 +503,11 @@ reset check; SDC drift check; clock report 4 of 4 (pix_clk spread 0.468 ns at ss
 and 0.226 ns at ff, cfg_clk's mean arrival 0.203 ns and 0.153 ns ahead of
 pix_clk's); flow gate 6 passed with the overflow open in ``signoff/pending``.
 
+Run S31, the grade's sign-off in the release 1.4 run (``make signoff`` in a clean
+checkout of commit ``ae0e08c``), rebuilt G13 with the same final DEF (SHA-256
+beginning ``e0f7d72f``) and gave SIGNOFF PASS with the same figures as S30; its
+own checks and hand-off passed as well (``excerpts/signoff_sbr-125.txt``).
+
 Interface slack of G13 from ``make handoff-g125`` (``interface_slack_g125.txt``;
 its resolved SDC is within 1 ps of the table in the plain session):
 

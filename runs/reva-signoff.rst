@@ -425,3 +425,13 @@ gave SIGNOFF PASS on each with the figures above: setup +0.276 ns at ss in all
 three, hold +0.076, +0.074 and +0.076 ns at ff, power 221.1, 221.0 and 221.2 mW.
 The sign-off command's ``lock`` check did not apply there, because the locked
 copies lie outside that checkout. The check lines are in ``excerpts/``.
+
+Release 1.4 (runs S32 to S34)
+-----------------------------
+
+``make signoff`` in a clean checkout of commit ``ae0e08c`` (133 minutes, with the
+125 MHz grade) rebuilt the three revisions with the same final DEFs again
+(``6975c49b``, ``22d249f3``, ``80b4325e``), although the layout scripts, the
+layout tool's hook file and revision A1's connect script had changed, and gave
+SIGNOFF PASS on each with the same figures as release 1.3. ``excerpts/`` now holds
+these runs' check lines.
