@@ -602,6 +602,11 @@ synthesized netlist is the same byte for byte with them in.
        over 95% of the flow's slew limit
      - G8's sign-off electrical check: one data pin at 1.513 ns against the
        SDC's 1.5 ns, 1.206 ns in the flow
+   * - The repair after routing prices 1% of the period at 30% of cell area
+       (31.5% of it free)
+     - G10's repair after routing: one endpoint left at -0.043 ns, the second
+       round taken back at a price of 2.7% (the repair's report); G12 at 10%:
+       -0.006 ns
 
 Clocking
 ~~~~~~~~
