@@ -89,16 +89,19 @@ $(G125_STAGES:%=%-125): %-125:
 
 # The grade's first layout, through placement: the frozen RTL synthesized at 8.0 ns with no margin, on revision A's
 # floorplan, spares and outline, with scan flops, clock gates, OCV and uncertainty in; its setup endpoints binned
-G125_FIRST_MAKE = $(MAKE) THREADS=$(G125_THREADS) SBR_BUILD=$(CURDIR)/$(G125_FIRST_BUILD) \
-  SBR_NETLIST=$(CURDIR)/$(G125_FIRST_BUILD)/synth/sbr.v SBR_GRADE=125 SBR_FIRST_LAYOUT=1 \
-  SBR_FUNC_SDC=$(CURDIR)/constraints/sbr_125_func.sdc
+# The grade's stage command, with the first layout's folder, netlist and plan in place of the grade's (make takes the
+# last of two assignments on its command line)
+G125_FIRST_MAKE = $(G125_MAKE) SBR_BUILD=$(CURDIR)/$(G125_FIRST_BUILD) \
+  SBR_NETLIST=$(CURDIR)/$(G125_FIRST_BUILD)/synth/sbr.v SBR_FIRST_LAYOUT=1
+# Setup endpoints of a grade layout's stage binned by clock crossing, port, unit and pipeline stage: $(1) the build
+# folder, $(2) the stage, $(3) more of the environment
+path_bins_125 = cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(1) SBR_GRADE=125 $(3) BINS_STAGE=$(2) \
+  $(PNR_RUN) flow/path_bins.tcl > $(1)/$(2)/path_bins.log 2>&1 || { tail -5 $(1)/$(2)/path_bins.log; exit 1; }; \
+  cat $(1)/$(2)/path_bins.txt
 .PHONY: first-layout-125
 first-layout-125:
 	$(G125_FIRST_MAKE) placement
-	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(G125_FIRST_BUILD) SBR_GRADE=125 SBR_FIRST_LAYOUT=1 BINS_STAGE=place \
-	  $(PNR_RUN) flow/path_bins.tcl > $(G125_FIRST_BUILD)/place/path_bins.log 2>&1 \
-	  || { tail -5 $(G125_FIRST_BUILD)/place/path_bins.log; exit 1; }
-	@cat $(G125_FIRST_BUILD)/place/path_bins.txt
+	$(call path_bins_125,$(G125_FIRST_BUILD),place,SBR_FIRST_LAYOUT=1)
 
 # Checks of the grade, the same as revision A's on the grade's own folder
 early-125: placement-125
@@ -128,10 +131,7 @@ xprop-125:
 
 # Setup endpoints of a stage binned by clock crossing, port, unit and pipeline stage (BINS_STAGE, default final)
 path-bins-125: layout-125
-	cd $(CURDIR) && SBR_BUILD=$(CURDIR)/$(G125_BUILD) SBR_GRADE=125 BINS_STAGE=$(or $(BINS_STAGE),final) \
-	  $(PNR_RUN) flow/path_bins.tcl > $(G125_BUILD)/$(or $(BINS_STAGE),final)/path_bins.log 2>&1 \
-	  || { tail -5 $(G125_BUILD)/$(or $(BINS_STAGE),final)/path_bins.log; exit 1; }
-	@cat $(G125_BUILD)/$(or $(BINS_STAGE),final)/path_bins.txt
+	$(call path_bins_125,$(G125_BUILD),$(or $(BINS_STAGE),final))
 
 # Scan shift simulation of the final netlist
 include tools/scan_sim.mk
