@@ -28,7 +28,7 @@ $(TRIAL_A1_BUILD)/start/sbr.odb: $(TRIAL_A1_BUILD)/start/inputs.sha256
 
 # Connect
 $(TRIAL_A1_BUILD)/connect/inputs.sha256: $(TRIAL_A1_COMMON) $(SBR_ROOT)/eco/g125_a1/connect.tcl \
-    $(SBR_ROOT)/eco/reva1/fix.tcl $(TRIAL_A1_BUILD)/start/sbr.odb FORCE
+    $(SBR_ROOT)/eco/reva1/fix.tcl $(SBR_ROOT)/eco/reva1/layers.tcl $(TRIAL_A1_BUILD)/start/sbr.odb FORCE
 	$(stamp_inputs)
 $(TRIAL_A1_BUILD)/connect/sbr.odb: $(TRIAL_A1_BUILD)/connect/inputs.sha256
 	@rm -f $@
@@ -37,8 +37,8 @@ $(TRIAL_A1_BUILD)/connect/sbr.odb: $(TRIAL_A1_BUILD)/connect/inputs.sha256
 	  $(TRIAL_A1_BUILD)/connect/runtime.txt $@ $(TRIAL_A1_ENV) $(PNR_RUN) eco/g125_a1/connect.tcl
 
 # Route
-$(TRIAL_A1_BUILD)/route/inputs.sha256: $(SBR_ROOT)/eco/reva1/route_held.tcl $(SBR_ROOT)/scripts/splice_def.py \
-    $(TRIAL_A1_BUILD)/connect/sbr.odb FORCE
+$(TRIAL_A1_BUILD)/route/inputs.sha256: $(SBR_ROOT)/eco/reva1/route_held.tcl $(SBR_ROOT)/eco/reva1/layers.tcl \
+    $(SBR_ROOT)/scripts/splice_def.py $(TRIAL_A1_BUILD)/connect/sbr.odb FORCE
 	$(stamp_inputs)
 $(TRIAL_A1_BUILD)/route/sbr.def: $(TRIAL_A1_BUILD)/route/inputs.sha256
 	@rm -f $@

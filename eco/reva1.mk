@@ -22,7 +22,7 @@ $(REVA1_BUILD)/start/sbr.odb: $(REVA1_BUILD)/start/inputs.sha256
 
 # Spare cells reconnected, new paths timed and padded for hold, changed nets listed and left unrouted
 $(REVA1_BUILD)/connect/inputs.sha256: $(REVA1_COMMON) $(SBR_ROOT)/eco/reva1/connect.tcl $(SBR_ROOT)/eco/reva1/fix.tcl \
-    $(REVA1_BUILD)/start/sbr.odb FORCE
+    $(SBR_ROOT)/eco/reva1/layers.tcl $(REVA1_BUILD)/start/sbr.odb FORCE
 	$(stamp_inputs)
 $(REVA1_BUILD)/connect/sbr.odb: $(REVA1_BUILD)/connect/inputs.sha256
 	@rm -f $@
@@ -32,8 +32,8 @@ $(REVA1_BUILD)/connect/sbr.odb: $(REVA1_BUILD)/connect/inputs.sha256
 
 # Changed nets routed on met1 to met3 in a session of their own, every other net held as fixed shapes, and their
 # wiring put back into the connect stage's DEF
-$(REVA1_BUILD)/route/inputs.sha256: $(SBR_ROOT)/eco/reva1/route_held.tcl $(SBR_ROOT)/scripts/splice_def.py \
-    $(REVA1_BUILD)/connect/sbr.odb FORCE
+$(REVA1_BUILD)/route/inputs.sha256: $(SBR_ROOT)/eco/reva1/route_held.tcl $(SBR_ROOT)/eco/reva1/layers.tcl \
+    $(SBR_ROOT)/scripts/splice_def.py $(REVA1_BUILD)/connect/sbr.odb FORCE
 	$(stamp_inputs)
 $(REVA1_BUILD)/route/sbr.def: $(REVA1_BUILD)/route/inputs.sha256
 	@rm -f $@

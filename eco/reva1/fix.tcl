@@ -20,6 +20,7 @@ foreach name {fix_script fix_taps fix_planner} {
 if {$fix_planner ni {revision_a1 corrected}} {
   error "fix: fix_planner is $fix_planner, not revision_a1 or corrected"
 }
+source [file dirname [file normalize [info script]]]/layers.tcl
 set build $::env(SBR_BUILD)
 read_db $build/start/$design.odb
 set block [ord::get_db_block]
@@ -72,7 +73,6 @@ proc shut_in_spares {} {
     }
   }
   set low {li1 mcon met1 via}
-  set releasable_layers {li1 mcon met1 via met2 via2 met3}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   foreach net [$::block getNets] {
@@ -81,16 +81,14 @@ proc shut_in_spares {} {
     set hits {}
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
+      set layers [shape_layers $shape]
       if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
         set layer [expr {[lindex $layers 0] eq "li1" ? "mcon" : [lindex $layers 0] eq "met1" ? "via" : ""}]
       } else {
-        set layers [list [[$shape getTechLayer] getName]]
         set layer [lindex $layers 0]
       }
       foreach name $layers {
-        if {$name ni $releasable_layers} {
+        if {$name ni $::fix_layers} {
           set held 1
         }
       }

@@ -7,6 +7,7 @@ foreach name {RA1_DEF RA1_NETS RA1_SRAM_LEF RA1_OUT} {
 }
 set out $::env(RA1_OUT)
 file mkdir $out
+source [file dirname [file normalize [info script]]]/layers.tcl
 
 # Physical views and the patched design
 set lef_dir $::env(FLOW_HOME)/platforms/sky130hd/lef
@@ -105,13 +106,12 @@ proc releasable {net boxes} {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
-        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set layers [via_layers [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]]
       } else {
         set layers [list [[$sbox getTechLayer] getName]]
       }
       foreach layer $layers {
-        if {$layer ni {li1 mcon met1 via met2 via2 met3}} {
+        if {$layer ni $::fix_layers} {
           return 0
         }
       }
@@ -239,7 +239,6 @@ if {[file size $out/drc_check.rpt] > 0} {
   lappend faults "the rule check found violations, see $out/drc_check.rpt"
 }
 
-set allowed_layers {li1 mcon met1 via met2 via2 met3}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set stray_layers {}
@@ -251,14 +250,8 @@ dict for {name net} $changed {
   }
   $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-    } else {
-      set layers [list [[$shape getTechLayer] getName]]
-    }
-    foreach layer $layers {
-      if {$layer ni $allowed_layers} {
+    foreach layer [shape_layers $shape] {
+      if {$layer ni $fix_layers} {
         dict set stray_layers $name $layer 1
       }
     }
