@@ -7,18 +7,8 @@ read_constraints
 set_wire_values
 hook after_load
 
-# Layers
-# Signals stay on met1 to met4 under the met5 grid. Clock nets use met3 and met4, with about a third of met1's sheet
-# resistance. The adjustments keep a reserve of each layer's tracks for the detailed router's pin access. With 30% of
-# met1 and 35% of met2 held back, global routing left 91 tracks over the reduced capacity, on edges that all had free
-# tracks, and the detailed router then finished with no violation in under a minute. The reserve is now 5% on every
-# layer. At 10% on met2 and met4, the route after repair left one track over on a few gcells that straddle the side
-# edges of the south macros (runs A5 and A7), and the detailed router finished both with no violation.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.05
-set_global_routing_layer_adjustment met2 0.05
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# Layers and their reserve (setup.tcl)
+set_route_layers
 
 pad_cells
 set folder $build/global_route

@@ -141,6 +141,20 @@ proc set_wire_values {} {
   set_wire_rc -clock -h_resistance 1.567e-04 -h_capacitance 2.14962e-04 -v_resistance 1.567e-04 -v_capacitance 1.48128e-04
 }
 
+# Routing layers and reserve
+# Signals stay on met1 to met4 under the met5 grid. Clock nets use met3 and met4, with about a third of met1's sheet
+# resistance. The adjustments keep a reserve of each layer's tracks for the detailed router's pin access. With 30% of
+# met1 and 35% of met2 held back, global routing left 91 tracks over the reduced capacity, on edges that all had free
+# tracks, and the detailed router then finished with no violation in under a minute. The reserve is now 5% on every
+# layer. At 10% on met2 and met4, the route after repair left one track over on a few gcells that straddle the side
+# edges of the south macros (runs A5 and A7), and the detailed router finished both with no violation.
+proc set_route_layers {} {
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.05
+  }
+}
+
 # Placement padding
 # conb_1 and and2_0 next to some cells (o21ai_0, o21ai_1, clkbuf_1) break the rule npc.2, so they keep one site free on
 # each side. Padding is a setting of the session, so every stage that legalizes sets it again.
