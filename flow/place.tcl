@@ -6,10 +6,10 @@ read_constraints
 set_wire_values
 hook after_load
 
-# The 125 MHz grade's placement looks at routes on the router's own layers, with its reserve. Without them the placer's
-# global routes took every layer, met5's horizontal tracks too, saw room that the router does not have and swelled too
-# few cells: layout G13's first global route overflowed by 632 tracks, and layout G14's, with them, by 326
-# (runs/g125-closure.rst). Revision A's placement is left as it was signed off.
+# The 125 MHz grade's placement looks at routes with the router's own layers and reserve. Without them the placer's
+# routability check read the grade's crowding lower and swelled no cell in the timing-driven placement: layout G13's
+# first global route overflowed by 632 tracks, and layout G14's, with them, by 326 (runs/g125-closure.rst). Revision
+# A's placement is left as it was signed off.
 if {$grade_plan == 125} {
   set_route_layers
 }
