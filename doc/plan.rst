@@ -607,6 +607,11 @@ synthesized netlist is the same byte for byte with them in.
      - G10's repair after routing: one endpoint left at -0.043 ns, the second
        round taken back at a price of 2.7% (the repair's report); G12 at 10%:
        -0.006 ns
+   * - The placement looks at routes with the router's layers and reserve
+     - G13's global route: 632 tracks over on the first route, half of them in
+       the column over SHORT4's corner; the placer's routability check had
+       swelled no cell in the timing-driven placement (its log). G14: 326 tracks
+       over, setup +0.318 ns after routing
 
 Clocking
 ~~~~~~~~
@@ -619,9 +624,11 @@ and the hold side has margin at ff because the crossing's data path is at least 
 flop and a gate. In layout G4 ``cfg_clk`` arrived 0.136 ns ahead at ss and 0.115 ns
 ahead at ff, setup from ``cfg_clk`` to ``pix_clk`` had +0.238 ns and hold +0.179 ns.
 The registered write decode was therefore not needed. In layouts G10 and G13,
-the ones signed off, ``cfg_clk`` arrives 0.203 ns ahead at ss and 0.153 ns ahead at ff,
-and the crossing has +0.420 ns of setup and +0.195 ns of hold (flow extraction;
-``make clock-report-125`` and ``make path-bins-125``).
+signed off in releases 1.3 and 1.4, ``cfg_clk`` arrives 0.203 ns ahead at ss and
+0.153 ns ahead at ff, and the crossing has +0.420 ns of setup and +0.195 ns of hold.
+In layout G14, the present one, ``cfg_clk`` arrives 0.201 ns ahead at ss and
+0.119 ns ahead at ff, and the crossing has +0.609 ns of setup and +0.114 ns of hold
+(flow extraction; ``make clock-report-125`` and ``make path-bins-125``).
 
 Spares
 ~~~~~~

@@ -963,6 +963,36 @@ without fill, taps and decap cells.
      - 2
      -
      - ``g125-closure.rst``
+   * - G14
+     - ``cbb0ced``, grade (placement on the router's layers)
+     - Final
+     - +0.318
+     - 0
+     - +0.052
+     - 326 (524 after repair)
+     - 0
+     -
+     - ``g125-closure.rst``
+   * - G15
+     - ``cbb0ced`` without the half-density columns, grade
+     - Global route, rejected
+     - -0.095
+     - -0.095
+     - +0.006
+     - 326 (704 after repair)
+     -
+     -
+     - ``g125-closure.rst``
+   * - M4
+     - ``cbb0ced``, trial of revision A1's fix on the grade (G14)
+     - Connect, stopped (no repeater on the way to the read register)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``g125-closure.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

@@ -1,5 +1,5 @@
-125 MHz grade: closure runs G1 to G11, sign-offs S24 and S25, trials M1 and M2
-==============================================================================
+125 MHz grade: closure runs G1 to G15, sign-offs S24 to S35, trials M1 to M4
+===========================================================================
 
 The grade runs revision A's design with pix_clk at 8.0 ns and cfg_clk at
 16.0 ns on revision A's outline, pins and macro rows. Layout G4 missed setup at
@@ -162,6 +162,16 @@ Changes and their runs
      - G10 with that price at 30% (commit ``ae0e08c``)
      - +0.076 / 0, hold +0.052
      - best layout; flow gate's setup item passes; signed off as S30
+   * - G14
+     - G13 with the placement looking at routes on the router's layers and
+       reserve (commit ``cbb0ced``)
+     - +0.318 / 0, hold +0.052
+     - best layout; first global route 326 tracks over against 632; signed
+       off as S35
+   * - G15
+     - G14 without the half-density columns
+     - stopped at global route: -0.095 / -0.095 after repair
+     - rejected: 704 tracks over after repair against G14's 524
 
 G6 had tried a price of 20% in the repair after routing on G4 and found no step
 that gained. On G10, whose lane 2 merge logic G8 had taken out of the detours, the
@@ -264,7 +274,7 @@ under it as misplaced. Lane 2's logic then stood beside the column.
 
 The overflow grew: most of it is wires that only cross the columns, now on
 both sides of them and near SHORT3's lower left corner
-(``sbr_125_congestion.png``). The detailed router finished with no violation.
+(``sbr_125_congestion_g10.png``, made by ``make congestion-map-125`` on G10). The detailed router finished with no violation.
 
 Sign-off's slack and electrical checks on G8 gave setup +0.173 ns at ss and one
 failure: ``gen_lane[3].u_lane.table_address[0]`` at 1.513 ns of slew against the
@@ -329,6 +339,96 @@ endpoints within +0.3 ns:
    recovery  cfg_rst_n             10.402
    removal   cfg_rst_n              0.120
    setup     synchronized reset     0.465
+
+Placement on the router's layers (G14, G15)
+-------------------------------------------
+
+G13's global route overflowed by 632 tracks on its first route and by 581 after
+repair, half of it on the horizontal layers of the centre strip at x 2,400 to
+2,550 um, the column over SHORT4's top-left corner (295 tracks), and 78 at x
+1,350 to 1,500 um, the column over SHORT2's. Every edge over had free tracks
+below the 5% reserve, and the detailed router finished clean. The nets on those
+edges are lane 2's own: the column at half density splits lane 2's logic between
+lane zone 2's mouth (x 2,380 to 2,440 um) and the strip over SHORT4 (x 2,450 to
+2,900 um), so its stage-to-stage nets cross the column.
+
+The placement stage set no routing layers and no reserve; only the global route
+stage did. G14 gives the placement the same ``set_route_layers`` as the global
+route stage (``flow/setup.tcl``), for the grade only, since revision A's layout is
+signed off and stays as it is (its final DEF, rebuilt with the shared procedure,
+is the same byte for byte). With the router's settings the placer's routability
+check, which judges congestion from global routes, read the crowding higher: the
+top 1% of gcells at 1.49 times the target against 1.45 in the first placement, and
+1.70 against 1.60 in the timing-driven one. It then swelled cells in the
+timing-driven placement up to a target density of 0.99, where in G13 it had
+swelled none there. Which setting the check had taken otherwise was not found: a
+global route run by hand on G14's placement without them picks met1 to met4 with
+the same capacity as the global route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at ss, flow)
+     - G13
+     - G14
+     - G15 (G14 without the columns)
+   * - Placement
+     - +0.020
+     - +0.216
+     - +0.209
+   * - Clock tree
+     - +0.533
+     - +0.526
+     - +0.801
+   * - Global route before repair (WNS / TNS)
+     - -1.311 / -76.6
+     - -1.507 / -34.5
+     - -0.618 / -21.7
+   * - Global route after repair (WNS / hold)
+     - -0.104 / +0.022
+     - +0.289 / -0.006
+     - -0.095 / +0.006
+   * - Routed, after the repair on extracted wires (setup / hold)
+     - +0.076 / +0.052
+     - +0.318 / +0.052
+     - not routed
+   * - Overflow, first route and after repair (tracks)
+     - 632 / 581
+     - 326 / 524
+     - 326 / 704
+
+G14's congestion map (``sbr_125_congestion.png``, ``make congestion-map-125``,
+first route) shows what is left: the two columns over the top-left corners of
+SHORT2 and SHORT4. G14's first route has 173 tracks over in SHORT4's column and 66 in SHORT2's;
+after repair 224 and 82, and 154 on the vertical layers of the 16 um gap between
+SHORT2 and SHORT3 (x 1,794 um, 170% of what detailed routing can fill), where the
+repair's slew buffers sit at both ends of the input path's write-data nets down to
+the SHORT write registers in the south strip. The detailed router finished G14
+clean (DRC 0, antennas 0), and the flow gate passes every item but overflow. G14
+at four threads and at seven gave the same DEF at every stage.
+
+G15 tried whether G14's placement needs the columns any more. It does: without
+them lane 2's logic went back into the column, global route after repair read
+-0.095 ns, and the overflow after repair rose to 704 tracks. G15 was not routed.
+
+G14's bins, from ``make path-bins-125`` on the final stage (flow extraction):
+no unit has an endpoint within +0.3 ns.
+
+.. code-block:: text
+
+   setup     cfg_clk to pix_clk     0.609
+   hold      cfg_clk to pix_clk     0.114
+   setup     pix_clk to cfg_clk     3.608
+   hold      pix_clk to cfg_clk     0.406
+   recovery  pix_rst_n              1.955
+   removal   pix_rst_n              0.321
+   recovery  cfg_rst_n             10.579
+   removal   cfg_rst_n              0.109
+   setup     synchronized reset     0.679
+
+The clock report on G14 gives pix_clk spreads of 0.335 ns at ss and 0.202 ns at
+ff, and cfg_clk's mean arrival 0.201 ns (ss) and 0.119 ns (ff) ahead of
+pix_clk's.
 
 Sign-off S24
 ------------
@@ -609,10 +709,20 @@ x = 1,249 to 1,265 um, y = 481 to 496 um (lane zone 1 below the register block),
 and three changed nets over the antenna rules. net5723 has met4 wiring, so the
 stage may not release it. M3 has no routed timing.
 
+Run M4 (commit ``cbb0ced``, layout G14, the grade's present layout, ``make
+trial-a1-125`` at eight threads). Connect stopped before any wire was changed:
+10 spares were shut in by held wiring (among them the flop of
+``spare_centre_05``, the sticky register's group on G10 and G13), the sticky
+register went to another centre group, and the bit's connection to the read data
+register, which G14's placement put in lane zone 1 at (1,154, 425) um, found no
+group with a free repeater within 300 um that brings it 100 um nearer and keeps the
+lane-zone rule (``no repeater on the way to (1154, 425) for saturated_far``). M4
+has no new paths and no routed timing.
+
 So the grade's spares give the fix its cells, but a metal fix on met1 to met3
 with met4 held does not fit the grade's routed layout: on G10 it routed but
-detoured round the full centre strip and missed timing, and on G13 it did not
-route. The trial stays unreleased with these figures. What would be tried next: a planner that
+detoured round the full centre strip and missed timing, on G13 it did not
+route, and on G14 the planner found no repeater chain to the read register. The trial stays unreleased with these figures. What would be tried next: a planner that
 costs each hop by the global route's free tracks along it (the south strip carried
 lane 0's event at +2.109 ns), and in the grade's floorplan, horizontal tracks left
 free in the centre strip for fixes.
@@ -623,5 +733,5 @@ Not run
 G1's own build is gone; its figures above are as read at the time, and G11 is
 the first layout rebuilt from committed files, through placement only.
 The trial of revision A1's fix had no sign-off run and no hand-off views; it
-misses timing on the flow's extraction on G10 and does not route on G13 (above),
-and is not released.
+misses timing on the flow's extraction on G10, does not route on G13 and does not
+connect on G14 (above), and is not released.
