@@ -444,8 +444,8 @@ Speed grade at 125 MHz
 ----------------------
 
 The plan's section on the 125 MHz grade was reviewed by one reviewer with the
-requirements and the plan, before any layout of the grade. Runs G1 to G13 and
-sign-offs S24, S25 and S30 are recorded in ``runs/g125-closure.rst``.
+requirements and the plan, before any layout of the grade. Runs G1 to G15 and
+sign-offs S24, S25, S30 and S35 are recorded in ``runs/g125-closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +464,10 @@ sign-offs S24, S25 and S30 are recorded in ``runs/g125-closure.rst``.
      - Both synchronizers are held in a 20 um region beside their pins (grade
        floorplan); the release edges are unchanged.
      - Recovery rows of ``make path-bins-125`` (G10 and G13: ``pix_rst_n`` +1.892 ns,
-       ``cfg_rst_n`` +10.402 ns; -0.32 ns in G1), the reset rows of the
-       grade's hand-off interface slack table, the floorplan check's
-       ``reset_sync_beside_pins``, sign-offs S25 and S30 and the bench's reset runs
+       ``cfg_rst_n`` +10.402 ns; G14: +1.955 and +10.579 ns; -0.32 ns in G1), the
+       reset rows of the grade's hand-off interface slack table, the floorplan
+       check's ``reset_sync_beside_pins``, sign-offs S25, S30 and S35 and the
+       bench's reset runs
    * - SG-2
      - The AXI write decode reaches the pixel side with about zero slack at
        8.0 ns, and a later cfg_clk tree costs it slack one for one.
@@ -474,20 +475,23 @@ sign-offs S24, S25 and S30 are recorded in ``runs/g125-closure.rst``.
      - The tree stage and the routed trim hold cfg_clk's mean arrival at or
        before pix_clk's. The registered decode was not needed (G4: +0.238 ns).
      - Crossing rows of ``make path-bins-125``, ``make clock-report-125``
-       (G10 and G13: cfg_clk 0.203 ns ahead at ss, 0.153 ns at ff), setup from
-       cfg_clk to pix_clk +0.420 ns and hold +0.195 ns in G10 and G13,
-       sign-offs S25 and S30
+       (G10 and G13: cfg_clk 0.203 ns ahead at ss, 0.153 ns at ff; G14: 0.201
+       and 0.119 ns), setup from cfg_clk to pix_clk +0.420 ns and hold +0.195 ns
+       in G10 and G13, +0.609 and +0.114 ns in G14, sign-offs S25, S30 and S35
    * - SG-3
      - Spares spaced for 9.09 ns cannot carry a fix like A1's read path at
        8.0 ns.
      - Medium
      - The register block gets three spare groups, at the centroids of its read
        data, status and write address registers.
-     - Floorplan check's spare items on G10 and G13 (32 of 32 items, reach 276.6 um);
+     - Floorplan check's spare items on G10, G13 and G14 (32 of 32 items, reach
+       276.6 um on G10, 277.8 um on G14);
        ``make trial-a1-125``: on G10 (run M2) A1's change connects on the
        spares and routes clean on met1 to met3. The read path holds (+0.505 ns
        at ss on the flow's extraction) and so do the clear and every lane's
        event register, but the sticky register misses by -0.681 ns and released
        held nets by up to -2.337 ns, since the centre strip has no free
        horizontal track. On G13 (run M3) the routing stops on two shorts against
-       a held net with met4 wiring. Listed as open (``runs/g125-closure.rst``)
+       a held net with met4 wiring, and on G14 (run M4) the connect stage finds
+       no repeater chain to the read register, which G14 placed in lane zone 1.
+       Listed as open (``runs/g125-closure.rst``)

@@ -219,7 +219,7 @@ The grade (sign-off level ``sbr-125``) is revision A's design with ``pix_clk`` a
 8.0 ns and ``cfg_clk`` at 16.0 ns, on a layout of its own with revision A's
 outline, pin order, pin layers and macro rows. Its hand-off folder
 ``build/handoff/g125`` holds the same views as a revision's (table above), written
-the same way from layout G13; its constraints are ``constraints/sbr_125_func.sdc``
+the same way from layout G14; its constraints are ``constraints/sbr_125_func.sdc``
 (functional) and revision A's shift-mode SDC, since scan shifts at the same rate.
 The port budgets are revision A's in nanoseconds: 3.6 ns on ``pix_in_*`` and
 ``pix_rst_n``, 3.2 ns on ``rep_out_*``, 9.0 ns on ``s_axi_*``, so they take a
@@ -227,7 +227,7 @@ larger share of the shorter periods. ``cfg_clk`` is ``pix_clk`` divided by two,
 as for the revisions.
 
 Insertion delays from the pins to the registers (``make clock-report-125`` on
-layout G13):
+layout G14):
 
 .. list-table::
    :header-rows: 1
@@ -236,14 +236,14 @@ layout G13):
      - ss, 1.60 V, 100 C
      - ff, 1.95 V, -40 C
    * - ``pix_clk``, 11,769 pins
-     - 5.296 to 5.764 ns, mean 5.457 ns
-     - 2.037 to 2.263 ns, mean 2.168 ns
+     - 4.615 to 4.950 ns, mean 4.763 ns
+     - 1.777 to 1.979 ns, mean 1.867 ns
    * - ``cfg_clk``, 412 pins
-     - 5.234 to 5.271 ns, mean 5.254 ns
-     - 2.001 to 2.025 ns, mean 2.015 ns
+     - 4.548 to 4.589 ns, mean 4.562 ns
+     - 1.740 to 1.759 ns, mean 1.748 ns
 
-``cfg_clk``'s mean arrival is held ahead of ``pix_clk``'s (by 0.203 ns at ss and
-0.153 ns at ff), so crossings from ``cfg_clk`` to ``pix_clk`` gain that in setup.
+``cfg_clk``'s mean arrival is held ahead of ``pix_clk``'s (by 0.201 ns at ss and
+0.119 ns at ff), so crossings from ``cfg_clk`` to ``pix_clk`` gain that in setup.
 
 Interface slack of layout G13 in ns, worst path of each port group
 (``interface_slack.txt``; the resets' figures are their recovery and removal
@@ -288,6 +288,6 @@ checks):
      - 11.462
      - 0.122
 
-The grade dissipates 245.4 mW at tt on the bench's workload (sign-off S30), against
+The grade dissipates 243.2 mW at tt on the bench's workload (sign-off S35), against
 the revisions' figure at 110 MHz in the Power section.
 
