@@ -245,7 +245,7 @@ layout G14):
 ``cfg_clk``'s mean arrival is held ahead of ``pix_clk``'s (by 0.201 ns at ss and
 0.119 ns at ff), so crossings from ``cfg_clk`` to ``pix_clk`` gain that in setup.
 
-Interface slack of layout G13 in ns, worst path of each port group
+Interface slack of layout G14 in ns, worst path of each port group
 (``interface_slack.txt``; the resets' figures are their recovery and removal
 checks):
 
@@ -258,35 +258,35 @@ checks):
      - ff setup
      - ff hold
    * - ``pix_in_*``
-     - 1.117
-     - 0.687
-     - 3.156
-     - 0.186
+     - 1.392
+     - 0.526
+     - 3.234
+     - 0.133
    * - ``pix_rst_n``
-     - 1.904
-     - 0.842
-     - 3.252
-     - 0.274
+     - 1.988
+     - 0.893
+     - 3.286
+     - 0.300
    * - ``rep_out_*``
-     - 1.082
-     - 0.862
-     - 2.965
-     - 0.251
+     - 1.144
+     - 0.936
+     - 3.061
+     - 0.334
    * - ``s_axi_*`` inputs
-     - 3.278
-     - 0.450
-     - 5.489
-     - 0.113
+     - 3.139
+     - 0.493
+     - 5.520
+     - 0.096
    * - ``s_axi_*`` outputs
-     - 3.449
-     - 0.912
-     - 5.581
-     - 0.274
+     - 3.308
+     - 0.937
+     - 5.526
+     - 0.286
    * - ``cfg_rst_n``
-     - 10.393
-     - 0.437
-     - 11.462
-     - 0.122
+     - 10.572
+     - 0.402
+     - 11.526
+     - 0.112
 
 The grade dissipates 243.2 mW at tt on the bench's workload (sign-off S35), against
 the revisions' figure at 110 MHz in the Power section.

@@ -643,5 +643,6 @@ change onto the grade's routed layout (run M2, ``runs/g125-closure.rst``) bore o
 the register block's groups (the read path at +0.505 ns at ss after routing), but
 found the centre strip's horizontal tracks on met1 and met3 full: a 594 um hop
 along the strip routed as 2.6 mm, and the sticky register missed by -0.681 ns; on
-layout G13 the same fix did not route (run M3). On this layout the spares give a
-fix its cells, not its tracks along the strip.
+layout G13 the same fix did not route (run M3), and on layout G14 the planner found
+no chain of free repeaters to the read data register (run M4). On these layouts the
+spares give a fix its cells, not its tracks along the strip.

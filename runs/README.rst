@@ -993,6 +993,46 @@ without fill, taps and decap cells.
      -
      -
      - ``g125-closure.rst``
+   * - S35
+     - ``cbb0ced``, grade (G14, clean checkout)
+     - Whole sign-off, PASS
+     - +0.420
+     - 0
+     - +0.074
+     - 326 (524 after repair)
+     - 0
+     - 643,071
+     - ``g125-closure.rst``
+   * - S36
+     - ``cbb0ced`` (A30, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     - 3 (3 after repair)
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
+   * - S37
+     - ``cbb0ced``, revision B (E6, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.074
+     -
+     - 0
+     - 626,034
+     - ``reva-signoff.rst``
+   * - S38
+     - ``cbb0ced``, revision A1 (F1, clean checkout)
+     - Whole sign-off, PASS
+     - +0.276
+     - 0
+     - +0.076
+     -
+     - 0
+     - 626,774
+     - ``reva-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

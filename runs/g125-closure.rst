@@ -1,5 +1,5 @@
 125 MHz grade: closure runs G1 to G15, sign-offs S24 to S35, trials M1 to M4
-===========================================================================
+============================================================================
 
 The grade runs revision A's design with pix_clk at 8.0 ns and cfg_clk at
 16.0 ns on revision A's outline, pins and macro rows. Layout G4 missed setup at
@@ -9,6 +9,9 @@ mouths held at half density and a slew repair after routing, gave SIGNOFF PASS
 endpoint at -0.044 ns on the flow's extraction. Layout G13, whose repair after
 routing prices the period higher, passes the flow gate's setup item (+0.076 ns)
 and gave SIGNOFF PASS (S30), setup +0.176 ns at ss and hold +0.062 ns at ff.
+Layout G14, whose placement looks at routes with the router's layers and
+reserve, halves the first global route's overflow (326 tracks against 632) and
+gave SIGNOFF PASS (S35), setup +0.420 ns at ss and hold +0.074 ns at ff.
 
 First layout and its bins (G1)
 ------------------------------
@@ -620,6 +623,72 @@ its resolved SDC is within 1 ps of the table in the plain session):
    s_axi_* inputs       3.278     0.450     5.489     0.113
    s_axi_* outputs      3.449     0.912     5.581     0.274
    cfg_rst_n           10.393     0.437    11.462     0.122
+
+Sign-off S35
+------------
+
+Run S35, the grade's sign-off in the release 1.5 run (``make signoff`` in a clean
+checkout of commit ``cbb0ced``, 130 minutes for the four levels), on layout G14
+(final DEF SHA-256 beginning ``4cbf8e39``, the same as the layout runs at four
+and seven threads). Verdict SIGNOFF PASS, 28 checks passed, none failed;
+``lock`` (the locked copies lie outside that checkout), ``frozen``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` do not apply (``excerpts/signoff_sbr-125.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S35)
+     - ss
+     - tt
+     - ff
+   * - Setup, functional mode (ns)
+     - +0.420
+     - +2.301
+     - +2.814
+   * - Hold, functional mode (ns)
+     - +0.284
+     - +0.131
+     - +0.074
+   * - Setup, shift mode (ns)
+     - +17.781
+     - +18.519
+     - +18.814
+   * - Hold, shift mode (ns)
+     - +0.284
+     - +0.131
+     - +0.074
+   * - Recovery / removal of the resets (ns)
+     - +2.036 / +0.363
+     - +2.926 / +0.150
+     - +3.314 / +0.108
+
+The worst setup path at ss is lane 2's merge stage 6 to 7
+(``difference_s6[19]`` to ``partial_low_s7[41]``). Other S35 figures: power
+243.2 mW at tt on the workload, IR drop 0.72% on VPWR (13.0 mV) and 0.66% on
+VGND (11.9 mV), DRC 0 (236 rules), LVS clean (123,273 instances), antennas
+clean, router clean, clock skew 0.331 ns within pix_clk and port skew 0.188 ns,
+clock pin slew 115.3 ps at tt, 59,393 placed cells (49,386 from synthesis), cell
+area 0.643 mm2, die 3.874 mm2 at 83.1% with the macros. Against S30 on G13, setup
+at ss rose from +0.176 to +0.420 ns, hold at ff from +0.062 to +0.074 ns, power
+fell from 245.4 to 243.2 mW and the placed cells from 61,642 to 59,393. The
+project's own checks on G14 in the same run: floorplan check 32 of 32 (spare
+reach 277.8 um, 43 complete groups); equivalence of the routed netlist with the
+RTL at the grade's parameters EQUIVALENT; scan shift through all eight chains;
+four-state reset check; SDC drift check; clock report 4 of 4; flow gate 6 passed
+with the overflow open in ``signoff/pending``; hand-off built, its resolved SDC
+within 1 ps of the table.
+
+Interface slack of G14 from the hand-off (``interface_slack_g125.txt``):
+
+.. code-block:: text
+
+   port group        ss setup   ss hold  ff setup   ff hold
+   pix_in_*             1.392     0.526     3.234     0.133
+   pix_rst_n            1.988     0.893     3.286     0.300
+   rep_out_*            1.144     0.936     3.061     0.334
+   s_axi_* inputs       3.139     0.493     5.520     0.096
+   s_axi_* outputs      3.308     0.937     5.526     0.286
+   cfg_rst_n           10.572     0.402    11.526     0.112
 
 Trial of revision A1's fix
 --------------------------

@@ -435,3 +435,14 @@ Release 1.4 (runs S32 to S34)
 layout tool's hook file and revision A1's connect script had changed, and gave
 SIGNOFF PASS on each with the same figures as release 1.3. ``excerpts/`` now holds
 these runs' check lines.
+
+Release 1.5 (runs S36 to S38)
+-----------------------------
+
+``make signoff`` in a clean checkout of commit ``cbb0ced`` (130 minutes, with the
+125 MHz grade) rebuilt the three revisions with the same final DEFs
+(``6975c49b``, ``22d249f3``, ``80b4325e``), although the layout scripts now share
+their routing layers through ``flow/setup.tcl``, and gave SIGNOFF PASS on each with
+the same figures as releases 1.3 and 1.4: setup +0.276 ns at ss, hold +0.076,
++0.074 and +0.076 ns at ff, power 221.1, 221.0 and 221.2 mW. ``excerpts/`` now
+holds these runs' check lines.
