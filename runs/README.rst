@@ -1033,6 +1033,16 @@ without fill, taps and decap cells.
      - 0
      - 626,774
      - ``reva-signoff.rst``
+   * - S39
+     - ``cbb0ced``, grade (G14), ``--only slack,electrical``, before S35
+     - Partial sign-off, PASS
+     - +0.420
+     - 0
+     - +0.074
+     -
+     -
+     -
+     - ``g125-closure.rst``
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 revision, written by ``signoff run --record``.

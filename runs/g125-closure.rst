@@ -408,7 +408,8 @@ SHORT2 and SHORT3 (x 1,794 um, 170% of what detailed routing can fill), where th
 repair's slew buffers sit at both ends of the input path's write-data nets down to
 the SHORT write registers in the south strip. The detailed router finished G14
 clean (DRC 0, antennas 0), and the flow gate passes every item but overflow. G14
-at four threads and at seven gave the same DEF at every stage.
+at four threads and at seven gave the same DEF at every stage from placement to
+detailed routing (the final stage ran at seven threads only).
 
 G15 tried whether G14's placement needs the columns any more. It does: without
 them lane 2's logic went back into the column, global route after repair read
@@ -626,6 +627,11 @@ its resolved SDC is within 1 ps of the table in the plain session):
 
 Sign-off S35
 ------------
+
+Before the release run, run S39 (numbered after the release's runs), ``signoff
+run signoff/sbr_125.toml --only slack,electrical`` on G14 in the project's own
+checkout, passed both checks (setup +0.420 ns at ss, hold +0.074 ns at ff); it
+decided that G14 went into the release.
 
 Run S35, the grade's sign-off in the release 1.5 run (``make signoff`` in a clean
 checkout of commit ``cbb0ced``, 130 minutes for the four levels), on layout G14
